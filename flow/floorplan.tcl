@@ -1,0 +1,361 @@
+source [file join [file dirname [info script]] setup.tcl]
+set stage_start [clock seconds]
+
+# scan registers before the grid
+source $flow_dir/scan_swap.tcl
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc place_fixed_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-45s %-38s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
+    [[$inst getMaster] getName] $orient [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc hard_blockage {x0 y0 x1 y1} {
+  if {$x1 - $x0 > 0.01 && $y1 - $y0 > 0.01} {
+    odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+}
+
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+}
+
+# pin-edge keep-out: a routing gap, then the DOUT rows, which only the placer is kept from
+proc pin_keepout {x0 x1 edge_y rows_y direction} {
+  set rows_height [expr {$::dout_rows * $::row_height}]
+  if {$direction > 0} {
+    hard_blockage $x0 $edge_y $x1 $rows_y
+    soft_blockage $x0 $rows_y $x1 [expr {$rows_y + $rows_height}]
+  } else {
+    set rows_top [expr {$rows_y + $::row_height}]
+    hard_blockage $x0 $rows_top $x1 $edge_y
+    soft_blockage $x0 [expr {$rows_top - $rows_height}] $x1 $rows_top
+  }
+}
+
+# the register that takes each DOUT pin of a macro
+proc dout_registers {macro} {
+  set pairs {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match *_DOUT* $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_x [um [lindex [$iterm getAvgXY] 1]]
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "D" && [[$sink getInst] isCore]} {
+        lappend pairs [list $pin_x [$sink getInst]]
+      }
+    }
+  }
+  return [lsort -real -index 0 $pairs]
+}
+
+# DOUT registers in rows beside the pin edge, each below or above its own pin
+proc place_dout_rows {macro first_row_y row_step} {
+  set box [$macro getBBox]
+  set x_min [um [$box xMin]]
+  set x_max [um [$box xMax]]
+  set pairs [dout_registers $macro]
+  set rows {}
+  for {set r 0} {$r < $::dout_rows} {incr r} {
+    lappend rows {}
+  }
+  set index 0
+  foreach pair $pairs {
+    set r [expr {$index % $::dout_rows}]
+    lset rows $r [concat [lindex $rows $r] [list $pair]]
+    incr index
+  }
+  for {set r 0} {$r < $::dout_rows} {incr r} {
+    set y [expr {$first_row_y + $r * $row_step}]
+    set placed {}
+    set next_free $x_min
+    foreach pair [lindex $rows $r] {
+      lassign $pair pin_x inst
+      set width [um [[$inst getMaster] getWidth]]
+      set x [snap_up [expr {max($pin_x - $width / 2.0, $next_free)}] $::site_width]
+      lappend placed [list $inst $x $width]
+      set next_free [expr {$x + $width}]
+    }
+    set limit [snap_down $x_max $::site_width]
+    for {set i [expr {[llength $placed] - 1}]} {$i >= 0} {incr i -1} {
+      lassign [lindex $placed $i] inst x width
+      set x [expr {min($x, $limit - $width)}]
+      lset placed $i 1 $x
+      set limit $x
+    }
+    foreach item $placed {
+      lassign $item inst x width
+      set row_index [expr {round($y / $::row_height)}]
+      $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "macro [$macro getName]: [llength $pairs] DOUT registers in $::dout_rows rows from y = $first_row_y"
+  return [llength $pairs]
+}
+
+
+
+if {$level eq "dgm_top"} {
+  set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
+  lassign [macro_size [$block findInst [lindex $partitions 0]]] part_w part_h
+  set die_width [snap_up [expr {2 * $side_margin + $partition_count * $part_w + ($partition_count - 1) * $channel_width}] 0.48]
+  set die_height [expr {$south_strip + $part_h + $north_strip}]
+}
+
+# outline and rows
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set keepout_depth [expr {$pin_gap + $dout_rows * $row_height}]
+
+if {$level eq "dgm_part"} {
+  # gain table at the south, pins up to band A
+  set gain [lindex [insts_of_master $gain_master] 0]
+  lassign [macro_size $gain] gain_w gain_h
+  set gain_x [expr {$die_width - $gain_w}]
+  place_fixed_macro $gain $gain_x 0 MX
+  set gain_top $gain_h
+
+  # coefficient table at the north, pins down to band B
+  set coef [lindex [insts_of_master $coef_master] 0]
+  lassign [macro_size $coef] coef_w coef_h
+  set coef_x [expr {$die_width - $coef_w}]
+  set coef_y [expr {$die_height - $coef_h}]
+  place_fixed_macro $coef $coef_x $coef_y R0
+
+  # history windows back to back, channel 0 facing band A, channel 1 facing band B
+  lassign [insts_of_master $history_master] history0 history1
+  lassign [macro_size $history0] history_w history_h
+  set history_x [expr {$die_width - $history_w}]
+  set history_top_free [expr {$coef_y - $keepout_depth - $band_b_height}]
+  set history0_y [snap_down [expr {$history_top_free - 2 * $history_h}] $row_height]
+  set history1_y [expr {$history0_y + $history_h}]
+  set history_top [expr {$history1_y + $history_h}]
+  place_fixed_macro $history0 $history_x $history0_y R0
+  place_fixed_macro $history1 $history_x $history1_y MX
+  cut_rows -halo_width_x $macro_halo -halo_width_y 0.5
+
+  # DOUT rows and their keep-outs
+  set gain_rows_y [snap_up [expr {$gain_top + $pin_gap}] $row_height]
+  place_dout_rows $gain $gain_rows_y $row_height
+  pin_keepout $gain_x $die_width $gain_top $gain_rows_y 1
+
+  set history0_rows_y [snap_down [expr {$history0_y - $pin_gap - $row_height}] $row_height]
+  place_dout_rows $history0 $history0_rows_y -$row_height
+  pin_keepout $history_x $die_width $history0_y $history0_rows_y -1
+
+  set history1_rows_y [snap_up [expr {$history_top + $pin_gap}] $row_height]
+  place_dout_rows $history1 $history1_rows_y $row_height
+  pin_keepout $history_x $die_width $history_top $history1_rows_y 1
+
+  set coef_rows_y [snap_down [expr {$coef_y - $pin_gap - $row_height}] $row_height]
+  place_dout_rows $coef $coef_rows_y -$row_height
+  pin_keepout $coef_x $die_width $coef_y $coef_rows_y -1
+
+  # halos on the west sides, and the column beside the history windows carries only routing
+  hard_blockage [expr {$gain_x - $macro_halo}] 0 $gain_x $gain_top
+  hard_blockage [expr {$coef_x - $macro_halo}] $coef_y $coef_x $die_height
+  set column_x1 [expr {$history_x - $macro_halo}]
+  hard_blockage 0 $history0_y $history_x $history_top
+
+  set band_a [list $gain_top [expr {$history0_rows_y - ($dout_rows - 1) * $row_height}]]
+  set band_b [list [expr {$history1_rows_y + $dout_rows * $row_height}] $coef_y]
+  puts [format "band A from y = %.2f to %.2f, band B from y = %.2f to %.2f" {*}$band_a {*}$band_b]
+
+  # data pins on the west edge beside band A, channel by channel, from the south
+  set data_pins {}
+  set channel_count [expr {[llength [get_ports adc_hg_valid*]]}]
+  for {set c 0} {$c < $channel_count} {incr c} {
+    foreach {bus width} {adc_hg_data 12 adc_hg_valid 0 adc_lg_data 12 adc_lg_valid 0 mrg_data 16 mrg_valid 0} {
+      if {$width == 0} {
+        lappend data_pins "$bus\[$c\]"
+      } else {
+        for {set b 0} {$b < $width} {incr b} {
+          lappend data_pins "$bus\[[expr {$width * $c + $b}]\]"
+        }
+      }
+    }
+  }
+  set pin_y0 [expr {[lindex $band_a 0] + 20.0}]
+  set pin_y1 [expr {[lindex $band_a 1] - 20.0}]
+  set pin_step [snap_down [expr {($pin_y1 - $pin_y0) / ([llength $data_pins] - 1)}] 0.42]
+  set y $pin_y0
+  set pin_order_file [open $build/pin_order.txt w]
+  foreach pin $data_pins {
+    set y [snap_down $y 0.42]
+    place_pin -pin_name $pin -layer $data_pin_layer -location [list 0 $y] -force_to_die_boundary
+    puts $pin_order_file "$pin west $y"
+    set y [expr {$y + $pin_step}]
+  }
+  close $pin_order_file
+
+  # control pins on the north edge beside the coefficient table
+  set north_end [expr {$coef_x - $macro_halo - 5.0}]
+  place_pins -hor_layers $data_pin_layer -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude bottom:* -exclude top:$north_end-$die_width
+
+  set column [list 0 $history0_y $history_x $history_top]
+}
+
+
+if {$level eq "dgm_top"} {
+  # partitions standing in a row, west to east
+  set partition_x {}
+  for {set p 0} {$p < $partition_count} {incr p} {
+    set inst [$block findInst [lindex $partitions $p]]
+    set x [expr {$side_margin + $p * ($part_w + $channel_width)}]
+    lappend partition_x $x
+    place_fixed_macro $inst $x $south_strip R0
+    hard_blockage [expr {$x - $partition_halo}] [expr {$south_strip - $partition_halo}] \
+      [expr {$x + $part_w + $partition_halo}] [expr {$south_strip + $part_h + $partition_halo}]
+    if {$p > 0} {
+      hard_blockage [expr {$x - $channel_width}] $south_strip $x [expr {$south_strip + $part_h}]
+    }
+  }
+
+  # seed table and trace at the north edge, pins down to the RLS logic
+  set trace [lindex [insts_of_master $trace_master] 0]
+  set seed [lindex [insts_of_master $seed_master] 0]
+  lassign [macro_size $trace] trace_w trace_h
+  lassign [macro_size $seed] seed_w seed_h
+  set trace_x [snap_down [expr {$die_width / 2.0 - $trace_w - 20.0}] $site_width]
+  set seed_x [snap_up [expr {$die_width / 2.0 + 20.0}] $site_width]
+  place_fixed_macro $trace $trace_x [expr {$die_height - $trace_h}] MX
+  place_fixed_macro $seed $seed_x [expr {$die_height - $seed_h}] MX
+  cut_rows -halo_width_x $macro_halo -halo_width_y 0.5
+  foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
+    set edge_y [expr {$die_height - $h}]
+    set rows_y [snap_down [expr {$edge_y - $pin_gap - $row_height}] $row_height]
+    place_dout_rows $macro $rows_y -$row_height
+    pin_keepout $x [expr {$x + $w}] $edge_y $rows_y -1
+    hard_blockage [expr {$x - $macro_halo}] $edge_y $x $die_height
+    hard_blockage [expr {$x + $w}] $edge_y [expr {$x + $w + $macro_halo}] $die_height
+  }
+
+  # south edge: each partition's channels below the channel west of it
+  set channels_per_partition [expr {[llength [get_ports adc_hg_valid*]] / $partition_count}]
+  set pin_order_file [open $build/pin_order.txt w]
+  for {set p 0} {$p < $partition_count} {incr p} {
+    set names {}
+    for {set local 0} {$local < $channels_per_partition} {incr local} {
+      set c [expr {$p * $channels_per_partition + $local}]
+      foreach {bus width} {adc_hg_data 12 adc_hg_valid 0 adc_lg_data 12 adc_lg_valid 0 mrg_data 16 mrg_valid 0} {
+        if {$width == 0} {
+          lappend names "$bus\[$c\]"
+        } else {
+          for {set b 0} {$b < $width} {incr b} {
+            lappend names "$bus\[[expr {$width * $c + $b}]\]"
+          }
+        }
+      }
+    }
+    set gap [expr {$p == 0 ? $side_margin : $channel_width}]
+    set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
+    set pitch 0.96
+    set x [snap_down [expr {$center - $pitch * ([llength $names] - 1) / 2.0}] 0.48]
+    foreach name $names {
+      place_pin -pin_name $name -layer $data_pin_layer -location [list $x 0] -force_to_die_boundary
+      puts $pin_order_file "$name south $x"
+      set x [expr {$x + $pitch}]
+    }
+  }
+  close $pin_order_file
+  place_pin -pin_name clk_sample -layer $data_pin_layer \
+    -location [list [snap_down [expr {$die_width / 2.0}] 0.48] 0] -force_to_die_boundary
+
+  # north edge: bus, test and clock pins above the north strip
+  place_pins -hor_layers Metal3 -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude bottom:*
+}
+
+# trial placement to count the nets across the narrowest column
+proc column_crossings {column} {
+  lassign $column x0 y0 x1 y1
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set below 0
+    set above 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set y [um [lindex [$iterm getAvgXY] 2]]
+      if {$y < $y0} {set below 1}
+      if {$y > $y1} {set above 1}
+    }
+    foreach bterm [$net getBTerms] {
+      set y [um [lindex [$bterm getFirstPinLocation] 2]]
+      if {$y < $y0} {set below 1}
+      if {$y > $y1} {set above 1}
+    }
+    if {$below && $above} {
+      incr count
+    }
+  }
+  set tracks 0
+  foreach layer_name $::column_layers {
+    set tracks [expr {$tracks + int(($x1 - $x0) / 0.48)}]
+  }
+  return [list $count $tracks]
+}
+
+if {[info exists column]} {
+  global_placement -density $place_density -skip_io
+  lassign [column_crossings $column] crossing tracks
+  set use [expr {double($crossing) / $tracks}]
+  puts [format "narrowest column: %.2f um wide, %d nets cross it, %d tracks on %s, use %.1f%% (limit %.0f%%)" \
+    [expr {[lindex $column 2] - [lindex $column 0]}] $crossing $tracks [join $column_layers " and "] \
+    [expr {100 * $use}] [expr {100 * $column_track_limit}]]
+  set report [open $build/column.txt w]
+  puts $report "crossing $crossing tracks $tracks use [format %.4f $use]"
+  close $report
+  foreach inst [$block getInsts] {
+    if {[$inst isCore] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus NONE
+    }
+  }
+  if {$use > $column_track_limit} {
+    error "the narrowest column is over its track limit: widen the partition"
+  }
+}
+
+report_design_area
+save_stage 2_floorplan
+puts "floorplan stage took [expr {[clock seconds] - $stage_start}] s"

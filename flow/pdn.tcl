@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] setup.tcl]
+set stage_start [clock seconds]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level eq "dgm_part"} {
+  # rails to TopMetal1 straps, which are the partition's supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+    -offset [expr {$topmetal1_pitch / 2.0}] -extend_to_boundary
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+  # the SRAMs' supply pins run upright on Metal4, so Metal5 crosses them
+  define_pdn_grid -name sram -macro -cells [join $macro_masters |] -grid_over_boundary \
+    -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -offset [expr {$metal5_pitch / 4.0}]
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+} else {
+  source $flow_dir/pdn_top.tcl
+}
+
+pdngen
+
+# five supply taps a rail on the northmost TopMetal2 strap of each net
+proc add_taps {net_name} {
+  set net [$::block findNet $net_name]
+  set top_box ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {$top_box eq "" || [$box yMax] > [$top_box yMax]} {
+        set top_box $box
+      }
+    }
+  }
+  set bterm [$::block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  set layer [$::tech findLayer TopMetal2]
+  set half [expr {[dbu $::tap_width] / 2}]
+  set taps {}
+  for {set k 0} {$k < $::tap_count} {incr k} {
+    set center [expr {round([[$::block getDieArea] xMax] * ($k + 0.5) / $::tap_count)}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [expr {$center - $half}] [$top_box yMin] [expr {$center + $half}] [$top_box yMax]
+    $pin setPlacementStatus FIRM
+    lappend taps [list [um $center] [um [expr {([$top_box yMin] + [$top_box yMax]) / 2}]]]
+  }
+  return $taps
+}
+
+if {$level eq "dgm_top"} {
+  set tap_file [open $build/taps.txt w]
+  foreach net_name {VDD VSS} {
+    foreach tap [add_taps $net_name] {
+      puts $tap_file "$net_name [lindex $tap 0] [lindex $tap 1]"
+    }
+  }
+  close $tap_file
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 3_pdn
+puts "pdn stage took [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,152 @@
+# clock tree of a register: its clock traced back through buffers, inverters
+# and clock gates to a clock mux or a port; an odd count of inverters marks
+# a falling-edge register
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list $net $inverted]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list $net $inverted]
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master_name]} {
+      set inverted [expr {!$inverted}]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master_name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master_name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      return [list $net $inverted]
+    }
+  }
+  error "clock of [$inst getName] not traced"
+}
+
+# partition segment lengths from the partition's own chain file
+set partition_chains [dict create]
+set chain_file [open [file dirname $build]/dgm_part/chains.json]
+set chain_text [read $chain_file]
+close $chain_file
+foreach {match index length} [regexp -all -inline {"index": (\d+),[^\}]*?"length": (\d+)} $chain_text] {
+  dict set partition_chains $index $length
+}
+set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
+
+# registers by tree: rising tck registers end the chains, the rest start them
+set tck_net [[$block findBTerm tck] getNet]
+set last_pool {}
+set first_pool [dict create]
+foreach inst [scan_registers] {
+  lassign [clock_root $inst] root inverted
+  if {$root eq $tck_net && !$inverted} {
+    lappend last_pool $inst
+  } else {
+    dict lappend first_pool "[$root getName] $inverted" $inst
+  }
+}
+if {[llength $last_pool] < $scan_chains} {
+  error "only [llength $last_pool] rising tck registers for $scan_chains chain ends"
+}
+
+# falling-edge trees first, so that every chain ends on a rising edge
+set first_order {}
+foreach key [lsort -command {apply {{a b} {
+    expr {[lindex $b 1] - [lindex $a 1]}
+  }}} [dict keys $first_pool]] {
+  set first_order [concat $first_order [serpentine_order [dict get $first_pool $key] \
+    [expr {$die_height / (2 * $scan_chains)}] $die_height]]
+}
+set last_order [serpentine_order $last_pool [expr {$die_height / (2 * $scan_chains)}] $die_height]
+
+# lengths: last segments equal, first segments fill each chain to the mean
+set total [expr {[llength $first_order] + [llength $last_order]}]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set total [expr {$total + [llength $partitions] * [dict get $partition_chains $i]}]
+}
+set last_segments [cut_segments $last_order $scan_chains]
+set first_lengths {}
+set assigned 0
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set goal [expr {($i + 1) * $total / $scan_chains}]
+  set fixed [expr {[llength $partitions] * [dict get $partition_chains $i] + [llength [lindex $last_segments $i]]}]
+  set share [expr {max(0, $goal - $assigned - $fixed)}]
+  if {$i == $scan_chains - 1} {
+    set share [expr {[llength $first_order] - [tcl::mathop::+ 0 {*}$first_lengths]}]
+  }
+  lappend first_lengths $share
+  set assigned [expr {$assigned + $share + $fixed}]
+}
+
+proc partition_pin_net {inst_name pin} {
+  set iterm [[$::block findInst $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $iterm disconnect
+  }
+  return $iterm
+}
+
+set start 0
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set first [lrange $first_order $start [expr {$start + [lindex $first_lengths $i] - 1}]]
+  set start [expr {$start + [lindex $first_lengths $i]}]
+  set elements {}
+  set previous_net [input_port_net "scan_in\[$i\]"]
+  set previous_inst ""
+  set previous_root ""
+  set lockups 0
+
+  # first top segment, a lockup latch at each change of tree
+  foreach inst $first {
+    set root [lindex [clock_root $inst] 0]
+    if {$previous_inst ne "" && $root ne $previous_root} {
+      set latch [add_lockup "scan_lockup_${i}_[incr lockups]" $previous_inst]
+      [$latch findITerm GATE_N] connect $previous_root
+      set previous_net [output_net $latch Q]
+      lappend elements "lockup:[$latch getName]"
+    }
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [output_net $inst Q]
+    set previous_inst $inst
+    set previous_root $root
+    lappend elements "cell:[$inst getName]"
+  }
+
+  # lockup latch before the first partition
+  if {$previous_inst ne ""} {
+    set latch [add_lockup "scan_lockup_${i}_[incr lockups]" $previous_inst]
+    [$latch findITerm GATE_N] connect $previous_root
+    set previous_net [output_net $latch Q]
+    lappend elements "lockup:[$latch getName]"
+  }
+
+  # through the partitions west to east; each ends its segment in a lockup latch
+  foreach name $partitions {
+    [partition_pin_net $name "scan_in\[$i\]"] connect $previous_net
+    set out_iterm [partition_pin_net $name "scan_out\[$i\]"]
+    set previous_net [odb::dbNet_create $block "${name}_scan_out_$i"]
+    $out_iterm connect $previous_net
+    lappend elements "block:$name:[dict get $partition_chains $i]"
+  }
+
+  # last top segment on the tck tree, near the scan pins
+  set last_inst ""
+  foreach inst [lindex $last_segments $i] {
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [output_net $inst Q]
+    set last_inst $inst
+    lappend elements "cell:[$inst getName]"
+  }
+  drive_port "scan_out\[$i\]" $last_inst Q
+  lappend chains [list $i $elements]
+}
