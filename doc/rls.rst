@@ -258,6 +258,12 @@ no state, trace entry or write-back, and its pair, already consumed by the
 partition, is lost. When the engine starts again, the first slot is the next
 one of the counter. The channel state is kept while the engine is halted.
 
+pair_req and wb_valid leave registers, so they stop one cycle after the cycle
+in which the engine sees the stop. An update whose state write in cycle 28 has
+already happened when the stop arrives in cycle 29 keeps its state,
+write-back and update_count, but its trace entry is dropped and the pointer
+holds, because no SRAM access is made while stopped.
+
 Write-back
 ----------
 
