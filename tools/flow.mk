@@ -1,0 +1,42 @@
+# tool commands for the Makefile; the Makefile itself names no tool
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# thread count, pinned so that runs repeat
+FLOW_THREADS := 8
+
+SYNTH_SCRIPT := tools/synth.tcl
+DEF_SCRIPT := tools/write_def.tcl
+TOOL_FILES := tools/flow.mk $(SYNTH_SCRIPT) $(DEF_SCRIPT)
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypnr -version 2>/dev/null | head -1)
+
+# $(call run_synth,level,rtl files,sdc,netlist,report folder,block liberty)
+define run_synth
+	@mkdir -p $(5)
+	@echo "synthesis of $(1)"
+	@DGM_LEVEL=$(1) DGM_RTL="$(2)" DGM_SDC=$(3) DGM_OUT=$(4) DGM_REPORTS=$(5) \
+	  DGM_THREADS=$(FLOW_THREADS) DGM_BLOCK_LIB="$(6)" \
+	  gatesyn $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 \
+	  || { tail -30 $(5)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(5)/synth.log || true
+endef
+
+# $(call run_layout,level,script,input,output,sdc,log)
+define run_layout
+	@mkdir -p $(dir $(6))
+	@echo "$(notdir $(basename $(2))) of $(1)"
+	@DGM_LEVEL=$(1) DGM_IN=$(3) DGM_OUT=$(4) DGM_BUILD=$(BUILD)/$(1) DGM_SDC=$(5) \
+	  laypnr -threads $(FLOW_THREADS) -no_splash -exit $(2) > $(6) 2>&1 \
+	  || { tail -40 $(6); exit 1; }
+endef
+
+# $(call run_views,level,input database,sdc,corner,liberty,lef or empty,log)
+define run_views
+	@mkdir -p $(dir $(5)) $(dir $(7))
+	@echo "timing view of $(1) at the $(4) corner"
+	@DGM_LEVEL=$(1) DGM_IN=$(2) DGM_SDC=$(3) DGM_CORNER=$(4) DGM_OUT=$(5) DGM_LEF="$(6)" \
+	  DGM_BUILD=$(BUILD)/$(1) \
+	  laypnr -threads $(FLOW_THREADS) -no_splash -exit flow/abstract.tcl > $(7) 2>&1 \
+	  || { tail -40 $(7); exit 1; }
+endef
