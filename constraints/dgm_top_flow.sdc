@@ -1,0 +1,2 @@
+set dgm_mode flow
+source constraints/dgm_top_common.sdc

@@ -1,0 +1,2 @@
+set dgm_mode func
+source constraints/dgm_top_common.sdc

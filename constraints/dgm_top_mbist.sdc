@@ -1,0 +1,2 @@
+set dgm_mode mbist
+source constraints/dgm_top_common.sdc

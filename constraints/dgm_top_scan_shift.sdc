@@ -1,0 +1,2 @@
+set dgm_mode scan_shift
+source constraints/dgm_top_common.sdc
