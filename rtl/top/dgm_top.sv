@@ -288,10 +288,10 @@ module dgm_top #(
     );
   end
 
-  // partitions, west to east; the scan chains are stitched by the flow
-  dgm_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part0 (
+  // partitions, west to east; the scan chains are stitched by the flow.
+  // The hardened partition is instantiated without a parameter override, so
+  // its own CHANNELS default must equal the top's (the port widths check it).
+  dgm_part u_part0 (
     .clk_sample   (clk_s),
     .rst_sample_n (rst_s_n),
     .test_mode    (test_mode),
@@ -336,9 +336,7 @@ module dgm_top #(
     .bist_clear   (bist_clear[0]),
     .bist_fail    (part_bist_fail[0])
   );
-  dgm_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part1 (
+  dgm_part u_part1 (
     .clk_sample   (clk_s),
     .rst_sample_n (rst_s_n),
     .test_mode    (test_mode),
@@ -383,9 +381,7 @@ module dgm_top #(
     .bist_clear   (bist_clear[1]),
     .bist_fail    (part_bist_fail[1])
   );
-  dgm_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part2 (
+  dgm_part u_part2 (
     .clk_sample   (clk_s),
     .rst_sample_n (rst_s_n),
     .test_mode    (test_mode),
@@ -430,9 +426,7 @@ module dgm_top #(
     .bist_clear   (bist_clear[2]),
     .bist_fail    (part_bist_fail[2])
   );
-  dgm_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part3 (
+  dgm_part u_part3 (
     .clk_sample   (clk_s),
     .rst_sample_n (rst_s_n),
     .test_mode    (test_mode),
