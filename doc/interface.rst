@@ -207,3 +207,7 @@ bits    field
 47:32   gain after the update
 63:48   offset after the update
 ======= =========================================================
+
+.. include:: interface_top.rst
+
+.. include:: interface_partition.rst

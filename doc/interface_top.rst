@@ -238,7 +238,7 @@ Memory BIST
 
 A start from the TAP reaches the sample domain as a one-cycle pulse with a
 five-bit select, and starts each of the five MBIST controllers whose select bit
-is 1 in the same cycle. Each controller drives the bist_ bus of its partition or
+is 1 in the same cycle. Each controller drives the bist\_ bus of its partition or
 of the RLS engine. While a test starts or runs, tables_invalid is set and halt
 is 1. The controllers' busy, done and fail flags are read in STATUS and, through
 the TAP's own synchronizers, from the TAP.
@@ -249,7 +249,7 @@ Clocks, I/O registers and scan
 A clock mux at the root of clk_sample and of clk_fabric selects tck while
 test_mode is 1. The TAP runs on tck directly.
 
-Every ADC input pin enters an input register (stage 1) and every mrg_ output
+Every ADC input pin enters an input register (stage 1) and every mrg\_ output
 leaves an output register (stage 14). The registers are grouped per partition,
 so each group is placed in the south strip below its partition. The valid bits
 are cleared by the sample reset, the data bits have no reset.
