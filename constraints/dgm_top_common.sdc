@@ -153,12 +153,17 @@ if {$dgm_mode in {func mbist}} {
 # resets
 # each reset pin is asynchronous and released through a synchronizer in its
 # own domain, so it is bounded by that clock's period (by tck's in the scan
-# modes, where the pins reach the registers directly) and has no hold check
-set_max_delay [expr {$scan_mode ? 40.000 : 6.666}] -from [get_ports rst_sample_n]
+# modes, where the pins reach the registers directly) and has no hold check.
+# The flow leaves test_mode free, so there the pins also reach every register
+# through the synchronizers' bypass, which only the scan modes use: the flow
+# takes the scan bound, and the synchronized resets keep their own recovery
+# checks through the same buffers.
+set reset_direct [expr {$scan_mode || $dgm_mode eq "flow"}]
+set_max_delay [expr {$reset_direct ? 40.000 : 6.666}] -from [get_ports rst_sample_n]
 # sample reset: asynchronous, no hold relation
 set_false_path -hold -from [get_ports rst_sample_n]
 # fabric reset: see the sample reset
-set_max_delay [expr {$scan_mode ? 40.000 : 10.000}] -from [get_ports rst_fabric_n]
+set_max_delay [expr {$reset_direct ? 40.000 : 10.000}] -from [get_ports rst_fabric_n]
 # fabric reset: asynchronous, no hold relation
 set_false_path -hold -from [get_ports rst_fabric_n]
 # tap reset: see the sample reset

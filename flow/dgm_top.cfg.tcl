@@ -43,7 +43,8 @@ set metal5_width 2.2
 set metal5_pitch 40.0
 set topmetal1_width 10.0
 set topmetal1_pitch 100.0
-set topmetal2_width 10.0
+set topmetal1_spacing 4.0
+set topmetal2_width 20.0
 set topmetal2_pitch 80.0
 set tap_count 5
 set tap_width 30.0
@@ -56,7 +57,10 @@ set tie_high_cell sg13g2_tiehi
 set sync_first_stage_pattern {*stage1*}
 
 # placement
-set place_density 0.62
+# The top's own logic fills about three quarters of the north strip, the
+# only room it has: the south strip and side margins are held to a fifth.
+set place_density 0.80
+set strip_density 20
 set setup_target_ns -0.33
 
 # drop analysis
@@ -64,4 +68,5 @@ set peak_activity 0.25
 set supply_volts 1.08
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_power_w 0.0002
+set clock_mux_patterns {u_clock_mux_*}
 set partition_power_w 0.062

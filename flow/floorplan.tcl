@@ -120,6 +120,40 @@ proc place_dout_rows {macro first_row_y row_step} {
 
 
 
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+# the register that takes an input port or drives an output port, through buffers
+proc port_register {port_name} {
+  set nets [list [[$::block findBTerm $port_name] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_register $inst] && $pin in {D Q}} {
+        return $inst
+      }
+      if {[is_buffer $inst]} {
+        set other [expr {[$iterm isInputSignal] ? "X" : "A"}]
+        lappend nets [[$inst findITerm $other] getNet]
+      }
+    }
+  }
+  error "no register at port $port_name"
+}
+
 if {$level eq "dgm_top"} {
   set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
   lassign [macro_size [$block findInst [lindex $partitions 0]]] part_w part_h
@@ -183,7 +217,8 @@ if {$level eq "dgm_part"} {
 
   set coef_rows_y [snap_down [expr {$coef_y - $pin_gap - $row_height}] $row_height]
   place_dout_rows $coef $coef_rows_y -$row_height
-  pin_keepout $coef_x $die_width $coef_y $coef_rows_y -1
+  # the keep-out reaches under the west halo too, so that no well comes near the corner
+  pin_keepout [expr {$coef_x - $macro_halo}] $die_width $coef_y $coef_rows_y -1
 
   # halos on the west sides, and the column beside the history windows carries only routing
   hard_blockage [expr {$gain_x - $macro_halo}] 0 $gain_x $gain_top
@@ -224,8 +259,13 @@ if {$level eq "dgm_part"} {
 
   # control pins on the north edge beside the coefficient table
   set north_end [expr {$coef_x - $macro_halo - 5.0}]
+  # the supply straps' via stacks on the edge rail reach Metal2 to Metal5, so pins keep clear of them
+  set strap_excludes {}
+  for {set x [expr {$topmetal1_pitch / 2.0}]} {$x < $north_end} {set x [expr {$x + $topmetal1_pitch / 2.0}]} {
+    lappend strap_excludes -exclude top:[expr {$x - $topmetal1_width / 2.0 - 1.0}]-[expr {$x + $topmetal1_width / 2.0 + 1.0}]
+  }
   place_pins -hor_layers $data_pin_layer -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude bottom:* -exclude top:$north_end-$die_width
+    -exclude left:* -exclude right:* -exclude bottom:* -exclude top:$north_end-$die_width {*}$strap_excludes
 
   set column [list 0 $history0_y $history_x $history_top]
 }
@@ -244,6 +284,12 @@ if {$level eq "dgm_top"} {
     if {$p > 0} {
       hard_blockage [expr {$x - $channel_width}] $south_strip $x [expr {$south_strip + $part_h}]
     }
+
+    # The top's straps stop short of the partition's edge, so the rail over
+    # the first two rows above it would have no via: those rows stay empty.
+    set top_y [expr {$south_strip + $part_h}]
+    hard_blockage [expr {$x - $partition_halo}] $top_y [expr {$x + $part_w + $partition_halo}] \
+      [expr {[snap_up [expr {$top_y + $partition_halo}] $row_height] + 2 * $row_height}]
   }
 
   # seed table and trace at the north edge, pins down to the RLS logic
@@ -268,6 +314,7 @@ if {$level eq "dgm_top"} {
   # south edge: each partition's channels below the channel west of it
   set channels_per_partition [expr {[llength [get_ports adc_hg_valid*]] / $partition_count}]
   set pin_order_file [open $build/pin_order.txt w]
+  set partition_pins {}
   for {set p 0} {$p < $partition_count} {incr p} {
     set names {}
     for {set local 0} {$local < $channels_per_partition} {incr local} {
@@ -282,6 +329,7 @@ if {$level eq "dgm_top"} {
         }
       }
     }
+    lappend partition_pins $names
     set gap [expr {$p == 0 ? $side_margin : $channel_width}]
     set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
     set pitch 0.96
@@ -296,9 +344,69 @@ if {$level eq "dgm_top"} {
   place_pin -pin_name clk_sample -layer $data_pin_layer \
     -location [list [snap_down [expr {$die_width / 2.0}] 0.48] 0] -force_to_die_boundary
 
-  # north edge: bus, test and clock pins above the north strip
+  # north edge: the bus port just east of the seed table and the tap just
+  # west of the trace, so that their logic gathers behind them between the
+  # tables; the other pins take the rest of the edge
+  set north_pitch 0.96
+  set x [snap_up [expr {$seed_x + $seed_w + $macro_halo + 20.0}] 0.48]
+  foreach port [lsort -dictionary [lmap port [get_ports {ahb_* clk_fabric rst_fabric_n}] {get_name $port}]] {
+    place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $north_pitch}]
+  }
+  set x [snap_down [expr {$trace_x - $macro_halo - 20.0}] 0.48]
+  foreach port [lsort -dictionary [lmap port [get_ports {tap_* tck trst_n}] {get_name $port}]] {
+    place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x - $north_pitch}]
+  }
   place_pins -hor_layers Metal3 -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude bottom:*
+
+  # i/o registers in the south strip, columns of them west to east in pin order
+  set io_rows [expr {int(($south_strip - $partition_halo) / $row_height)}]
+  set io_file [open $build/io_registers.txt w]
+  set io_blocks {}
+  for {set p 0} {$p < $partition_count} {incr p} {
+    set registers {}
+    foreach name [lindex $partition_pins $p] {
+      lappend registers [list $name [port_register $name]]
+    }
+    set column_width [tcl::mathfunc::max {*}[lmap item $registers {um [[[lindex $item 1] getMaster] getWidth]}]]
+    set columns [expr {int(ceil([llength $registers] / double($io_rows)))}]
+    set gap [expr {$p == 0 ? $side_margin : $channel_width}]
+    set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
+    set x0 [snap_down [expr {max(0.0, $center - $columns * $column_width / 2.0)}] $site_width]
+    lappend io_blocks [list $x0 [expr {$x0 + $columns * $column_width}]]
+    set k 0
+    foreach item $registers {
+      lassign $item name inst
+      set x [expr {$x0 + ($k / $io_rows) * $column_width}]
+      set row [expr {$k % $io_rows}]
+      $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+      $inst setLocation [dbu $x] [dbu [expr {$row * $row_height}]]
+      $inst setPlacementStatus FIRM
+      puts $io_file [format "%s %s %.2f %.2f" $name [string map {\\ {}} [$inst getName]] $x [expr {$row * $row_height}]]
+      incr k
+    }
+  }
+  close $io_file
+  puts "i/o registers: $partition_count groups of [llength $registers] in $io_rows rows of the south strip"
+
+  # The top's own logic belongs in the north strip. The south strip and the
+  # side margins are held to a low density, so that the placer cannot spread
+  # it there and only buffers and the i/o registers use them.
+  set north_y [expr {$south_strip + $part_h + $partition_halo}]
+  set strip_top [expr {$south_strip - $partition_halo}]
+  set x 0.0
+  foreach io_block [concat $io_blocks [list [list $die_width $die_width]]] {
+    lassign $io_block x0 x1
+    if {$x0 - $x > 1.0} {
+      create_blockage -region [list $x 0 $x0 $strip_top] -max_density $strip_density
+    }
+    set x $x1
+  }
+  create_blockage -region [list 0 $strip_top [expr {$side_margin - $partition_halo}] $north_y] \
+    -max_density $strip_density
+  create_blockage -region [list [expr {$die_width - $side_margin + $partition_halo}] $strip_top $die_width $north_y] -max_density $strip_density
 }
 
 # trial placement to count the nets across the narrowest column

@@ -3,10 +3,19 @@ set_power_activity -global -activity $peak_activity
 set_power_activity -input -activity $peak_activity
 report_power
 
-# before the tree, a clock gate carries the switching of its whole gated net
-# at one spot; it is given the share of one clock buffer instead
+# before the tree, a clock gate or clock mux carries the switching of its
+# whole clock net at one spot; it is given the share of one clock buffer
+if {![info exists clock_mux_patterns]} {
+  set clock_mux_patterns {}
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+  set clock_driver [expr {[[$inst getMaster] getName] in $clock_gate_cells}]
+  foreach pattern $clock_mux_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set clock_driver 1
+    }
+  }
+  if {$clock_driver} {
     set_pdnsim_inst_power -inst [$inst getName] -power $clock_gate_power_w
   }
 }

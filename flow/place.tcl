@@ -7,6 +7,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# synthesis buffered without places; the repairs below buffer by placement
+remove_buffers
+
 # first placement, for the chain order
 global_placement -density $place_density -skip_io
 set step_time [clock seconds]
@@ -48,6 +51,12 @@ puts "scan chains: [llength $chains], registers per chain at this level: $length
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
+global_connect
+detailed_placement
+
+# setup repair on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
 global_connect
 detailed_placement
 improve_placement

@@ -34,22 +34,87 @@ proc serpentine_order {registers strip_height top_y} {
   return $ordered
 }
 
-# equal shares; a synchronizer's first stage never ends a share
-proc cut_segments {ordered count} {
-  set total [llength $ordered]
+# A synchronizer's second stage follows its first stage in the chain, so that
+# the first stage feeds nothing but its own second stage, and no chain end or
+# lockup latch falls between the two.
+proc second_stage {inst} {
+  if {![string match $::sync_first_stage_pattern [$inst getName]]} {
+    return ""
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [$sink findITerm SCD] ne "NULL"} {
+      return $sink
+    }
+  }
+  return ""
+}
+
+# ordered registers as units of one register or one synchronizer pair
+proc scan_units {ordered} {
+  set seconds [dict create]
+  foreach inst $ordered {
+    set second [second_stage $inst]
+    if {$second ne ""} {
+      dict set seconds [$second getName] $inst
+    }
+  }
+  set units {}
+  foreach inst $ordered {
+    if {[dict exists $seconds [$inst getName]]} {
+      continue
+    }
+    set second [second_stage $inst]
+    lappend units [expr {$second eq "" ? [list $inst] : [list $inst $second]}]
+  }
+  return $units
+}
+
+# cut units into segments of about the given lengths, at unit boundaries
+proc split_units {units lengths} {
   set segments {}
-  set start 0
-  for {set i 0} {$i < $count} {incr i} {
-    set end [expr {($i + 1) * $total / $count}]
-    set segment [lrange $ordered $start [expr {$end - 1}]]
-    set last [lindex $segment end]
-    if {[llength $segment] > 1 && [string match $::sync_first_stage_pattern [$last getName]]} {
-      set segment [lreplace $segment end-1 end $last [lindex $segment end-1]]
+  set goal 0
+  set count 0
+  set segment {}
+  set index 0
+  foreach length $lengths {
+    set goal [expr {$goal + $length}]
+    set segment {}
+    while {$index < [llength $units]} {
+      set unit [lindex $units $index]
+      set size [llength $unit]
+      if {$count + $size > $goal && $count + $size / 2.0 > $goal && [llength $segment] > 0} {
+        break
+      }
+      set segment [concat $segment $unit]
+      incr count $size
+      incr index
     }
     lappend segments $segment
-    set start $end
   }
+  set rest {}
+  foreach unit [lrange $units $index end] {
+    set rest [concat $rest $unit]
+  }
+  lset segments end [concat [lindex $segments end] $rest]
   return $segments
+}
+
+# equal shares of the ordered registers
+proc cut_segments {ordered count} {
+  set units [scan_units $ordered]
+  set total 0
+  foreach unit $units {
+    incr total [llength $unit]
+  }
+  set lengths {}
+  set assigned 0
+  for {set i 0} {$i < $count} {incr i} {
+    set end [expr {($i + 1) * $total / $count}]
+    lappend lengths [expr {$end - $assigned}]
+    set assigned $end
+  }
+  return [split_units $units $lengths]
 }
 
 proc output_net {inst pin} {
@@ -99,7 +164,11 @@ proc drive_port {port_name driver_inst driver_pin} {
   set old_net [$bterm getNet]
   set net [output_net $driver_inst $driver_pin]
   if {$old_net ne "NULL" && $old_net ne $net} {
+    # synthesis may share the port's constant with other loads; the net
+    # that keeps them must lose the port's name, or a netlist written from
+    # the layout joins it to the port again
     $bterm disconnect
+    $old_net rename "[$old_net getName]_constant"
     foreach iterm [$old_net getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {

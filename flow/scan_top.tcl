@@ -58,18 +58,23 @@ if {[llength $last_pool] < $scan_chains} {
   error "only [llength $last_pool] rising tck registers for $scan_chains chain ends"
 }
 
-# falling-edge trees first, so that every chain ends on a rising edge
-set first_order {}
+# Falling-edge trees first, so that every chain ends on a rising edge. The
+# tap's output register is the only falling-edge register, and leads chain 0.
+set first_units {}
 foreach key [lsort -command {apply {{a b} {
     expr {[lindex $b 1] - [lindex $a 1]}
   }}} [dict keys $first_pool]] {
-  set first_order [concat $first_order [serpentine_order [dict get $first_pool $key] \
-    [expr {$die_height / (2 * $scan_chains)}] $die_height]]
+  set first_units [concat $first_units [scan_units [serpentine_order [dict get $first_pool $key] \
+    [expr {$die_height / (2 * $scan_chains)}] $die_height]]]
+}
+set first_count 0
+foreach unit $first_units {
+  incr first_count [llength $unit]
 }
 set last_order [serpentine_order $last_pool [expr {$die_height / (2 * $scan_chains)}] $die_height]
 
 # lengths: last segments equal, first segments fill each chain to the mean
-set total [expr {[llength $first_order] + [llength $last_order]}]
+set total [expr {$first_count + [llength $last_order]}]
 for {set i 0} {$i < $scan_chains} {incr i} {
   set total [expr {$total + [llength $partitions] * [dict get $partition_chains $i]}]
 }
@@ -80,12 +85,10 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set goal [expr {($i + 1) * $total / $scan_chains}]
   set fixed [expr {[llength $partitions] * [dict get $partition_chains $i] + [llength [lindex $last_segments $i]]}]
   set share [expr {max(0, $goal - $assigned - $fixed)}]
-  if {$i == $scan_chains - 1} {
-    set share [expr {[llength $first_order] - [tcl::mathop::+ 0 {*}$first_lengths]}]
-  }
   lappend first_lengths $share
   set assigned [expr {$assigned + $share + $fixed}]
 }
+set first_segments [split_units $first_units $first_lengths]
 
 proc partition_pin_net {inst_name pin} {
   set iterm [[$::block findInst $inst_name] findITerm $pin]
@@ -96,10 +99,8 @@ proc partition_pin_net {inst_name pin} {
   return $iterm
 }
 
-set start 0
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set first [lrange $first_order $start [expr {$start + [lindex $first_lengths $i] - 1}]]
-  set start [expr {$start + [lindex $first_lengths $i]}]
+  set first [lindex $first_segments $i]
   set elements {}
   set previous_net [input_port_net "scan_in\[$i\]"]
   set previous_inst ""

@@ -102,6 +102,52 @@ def box(component, sizes):
     return x, y, x + height, y + width
 
 
+def check_io_registers(checker, build, settings, components, pins, data, channels):
+    """Each data pin's i/o register lies in the south strip near its pin, in pin order."""
+    path = os.path.join(build, "io_registers.txt")
+    if not os.path.exists(path):
+        checker.check("i/o registers", False, "no i/o register list")
+        return
+    registers = {}
+    for line in open(path):
+        port, register = line.split()[:2]
+        registers[port] = register
+    per_partition = channels // int(settings["partition_count"])
+    strip = float(settings["south_strip"])
+    far, outside, wrong_group, misordered = [], [], [], []
+    previous = {}
+    for port in data:
+        register = registers.get(port)
+        component = components.get(register) if register else None
+        if component is None or port not in pins:
+            far.append(port)
+            continue
+        channel = int(re.search(r"\[(\d+)\]", port).group(1))
+        for bus, width in DATA_BUSES:
+            if port.startswith(bus + "[") and width:
+                channel //= width
+        group = channel // per_partition
+        if not register.startswith("gen_io[%d]." % group):
+            wrong_group.append(register)
+        x, y = component[1], component[2]
+        if y + 3.78 > strip + 0.01:
+            outside.append(register)
+        if abs(x - pins[port][0]) > 60.0:
+            far.append(register)
+        if group in previous and x < previous[group] - 0.01:
+            misordered.append(register)
+        previous[group] = x
+    checker.check("i/o registers in strip", not outside and len(registers) >= len(data),
+                  "%d of %d registers above the south strip (%.2f um)%s" % (
+                      len(outside), len(data), strip, (": " + outside[0]) if outside else ""))
+    checker.check("i/o registers by pins", not far and not wrong_group,
+                  "%d registers over 60 um from their pin, %d in another partition's group%s" % (
+                      len(far), len(wrong_group), (": " + (far + wrong_group)[0]) if far or wrong_group else ""))
+    checker.check("i/o register order", not misordered,
+                  "west to east in pin order, %d out of order%s" % (
+                      len(misordered), (": " + misordered[0]) if misordered else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["dgm_part", "dgm_top"])
@@ -215,6 +261,8 @@ def main():
     in_order = all(a < b for a, b in zip(positions, positions[1:]))
     checker.check("data pin order", in_order and len(positions) == len(data),
                   "channel order, LSB first, from the %s" % ("south" if edge == "west" else "west"))
+    if args.level == "dgm_top":
+        check_io_registers(checker, build, settings, components, pins, data, channels)
     north = [p for p in pins if p.startswith(NORTH_PREFIXES) or p.split("[")[0] in NORTH_SINGLES]
     off_north = [p for p in north if edge_of(pins[p], die) != "north"]
     checker.check("north pins", north and not off_north,
@@ -246,6 +294,20 @@ def main():
         spread = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
         checker.check("chain balance", spread <= 0.02,
                       "lengths %d to %d, spread %.2f%% (at most 2)" % (min(lengths), max(lengths), 100 * spread))
+        broken = []
+        for chain in chains:
+            elements = chain["elements"]
+            for index, element in enumerate(elements):
+                if element.startswith("cell:") and ".stage1" in element:
+                    name = element.replace("\\", "")
+                    prefix, rest = name.split(".stage1", 1)
+                    bit = re.match(r"\[\d+\]", rest)
+                    following = elements[index + 1].replace("\\", "") if index + 1 < len(elements) else ""
+                    if not following.startswith(prefix + ".") or (bit and bit.group(0) not in following):
+                        broken.append(name[5:])
+        checker.check("synchronizer pairs", not broken,
+                      "%d first stages not followed by their second stage%s" % (
+                          len(broken), (": " + broken[0]) if broken else ""))
         if args.level == "dgm_part":
             ends = all(chain["elements"][-1].startswith("lockup:") for chain in chains)
             checker.check("lockup at segment ends", ends, "every partition segment ends in a lockup latch")
