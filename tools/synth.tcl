@@ -76,7 +76,14 @@ puts "synth: [llength $clock_cells] clock gates and clock muxes kept"
 
 read_sdc -read_dir /opt/signoff $env(DGM_SDC)
 
-synthesize
+# The top's RLS engine is spread along the north strip, and its placed paths
+# were over 2 ns longer than the balanced build's estimate, so the top is
+# built for speed (5.44 ns by the estimate, for 1% more area).
+if {$level eq "dgm_top"} {
+  synthesize -goal speed
+} else {
+  synthesize
+}
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells_by_module.txt
 report_cell_usage -flat > $reports/synth_cells.txt
