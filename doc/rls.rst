@@ -191,31 +191,48 @@ c mod CHANNELS. With CHANNELS = 1 the slots of channels 4 to 7 stay idle.
 
 Cycle 0 of a slot is the cycle in which pair_req of the partition is high at the
 engine's port. The answer is at the port in cycle 4 and is registered, so the
-update starts in cycle 5. The state of the channel is read from cycle 0 on and
-written in cycle 28 of the slot, four cycles before the channel's next slot.
+update starts in cycle 5. The update is committed in cycle 28, where the
+write-back, the trace entry and update_count are decided, and the state of the
+channel is written in cycle 30, two cycles before the channel's next slot.
 Every update goes through the same pipeline, whose stages are four cycles long,
 so up to eight slots are in flight and every resource below is used at most once
 in each cycle of the four. A load passes through the pipeline unchanged and is
-written in cycle 28 like an update.
+committed and written in the same cycles as an update.
+
+Each field of the channel state is read twice in a slot, in the cycles given
+below, into a register of its own. Because the counter runs freely, the channel
+select of every read is registered one cycle earlier still, and the state
+registers drive nothing but these reads.
 
 Four multipliers are shared within the slot: C (32 x 16 bits), N (25 x 27 bits,
-the reciprocal), D and E (32 x 32 bits). Each forms two partial products in its
-first cycle and adds them in its second cycle, together with the step's shift,
-addition and saturation, so its result is registered two cycles after it
-starts. The division by lambda (step 10) is a shift-and-add unit used in three
+the reciprocal), D and E (32 x 32 bits). Each has operand registers and a copy
+of the phase counter of its own, loaded in the cycle before a multiplication
+starts. It forms two partial products in its first cycle and adds them in its
+second cycle, together with the step's shift, addition and saturation, so its
+result is registered two cycles after it starts. A result that the same
+multiplier uses next is written straight into its operand register. A result
+for another multiplier is registered beside its source and then again in the
+operand register of its user, which costs one cycle. Two operands are taken
+from registers outside the multiplier, because their values arrive only in the
+cycle of use: x of p11 * x from the boundary register of the answer, and the
+seed of dn * r0 from the output register of the seed table. The division by
+lambda (step 10) is a shift-and-add unit beside multiplier E, used in three
 cycles of the four.
 
-A row names the values computed in that cycle and the multiplications started.
+A row names the values computed in that cycle, the state fields read, and the
+multiplications started.
 
 ========= ============================================= ====================
 cycle     computed                                      multiplier started
 ========= ============================================= ====================
 -1        pair_req and pair_chan registered
 0         pair_req at the port
-4         pair_ack at the port
-5         answer registered, load decision, m sampled   C: p11 * x
-6         a (step 1)                                    C: p12 * x
-7         b (step 1)                                    C: a * x
+3         p11 read
+4         pair_ack at the port, p12, tag and loaded read
+5         answer registered, load decision, m sampled,  C: p11 * x
+          p22 read
+6         a (step 1), theta1 read                       C: p12 * x
+7         b (step 1), theta2 read                       C: a * x
 8         d (step 3)                                    C: theta1 * x
 9         e (step 2), dn and s (step 4)
 10        seed table address (step 5)
@@ -227,40 +244,43 @@ cycle     computed                                      multiplier started
 18        t for r1
 19                                                      N: r1 * t
 20        r2
-21                                                      D: a * r2
-22        k1 (step 7)                                   D: b * r2
-23        k2                                            D: k1 * a
-24        p11' (step 9)                                 D: k1 * b, E: k2 * b
-25        p12', p22', p11'' (step 10)                   E: k2 * e
-26        theta2' (step 8), p12''                       E: k1 * e
-27        theta1', p22''
-28        step 11, state written, step 12, trace entry
+22                                                      D: a * r2
+23        k1 (step 7), theta1 read                      D: b * r2
+24        k2, p11 and theta2 read                       D: k1 * e
+25        theta1' (step 8), p12 read                    D: k2 * e, E: k1 * a
+26        theta2', p11' (step 9), p22 read              E: k1 * b
+27        p12', p11'' (step 10)                         E: k2 * b
+28        p22', p12'', commit, step 12, trace entry
           and write-back registered
-29        wb_valid at the port, trace SRAM written
+29        p22'', wb_valid at the port, trace SRAM
+          written
+30        step 11, state written
 ========= ============================================= ====================
 
 Multiplier N serves the first Newton-Raphson step of one update in two cycles
 of the four and the second step of the update before it in the other two.
 
 The longest dependent chain runs from the answer (cycle 5) through steps
-1, 3, 4, 5, 6, 7, 9, 10 and 11 to the state write in cycle 28, which is 24
+1, 3, 4, 5, 6, 7, 9, 10 and 11 to the state write in cycle 30, which is 26
 cycles. The reciprocal alone (steps 4 to 6) takes 12 cycles, from d in cycle 8
-to r2 in cycle 20. The next slot of the same channel reads the state in cycle
-32, so the write leaves three cycles of margin.
+to r2 in cycle 20. The first read for the next slot of the same channel is in
+its cycle 3 (cycle 35 of this slot), so the write leaves four cycles of margin.
 
 Halt
 ----
 
 The engine runs while rls_enable = 1, halt = 0 and bist_hold = 0. Otherwise it
 starts no slot, drives no pair_req and no write-back, and makes no access to
-either SRAM. An update in flight when the engine stops is abandoned: it writes
-no state, trace entry or write-back, and its pair, already consumed by the
-partition, is lost. When the engine starts again, the first slot is the next
-one of the counter. The channel state is kept while the engine is halted.
+either SRAM. An update in flight when the engine stops, up to and including
+cycle 28, is abandoned: it writes no state, trace entry or write-back, and its
+pair, already consumed by the partition, is lost. When the engine starts again,
+the first slot is the next one of the counter. The channel state is kept while
+the engine is halted, except for the state write of an update committed before
+the stop.
 
 pair_req and wb_valid leave registers, so they stop one cycle after the cycle
-in which the engine sees the stop. An update whose state write in cycle 28 has
-already happened when the stop arrives in cycle 29 keeps its state,
+in which the engine sees the stop. An update that was committed in cycle 28
+when the stop arrives in cycle 29 keeps its state (written in cycle 30),
 write-back and update_count, but its trace entry is dropped and the pointer
 holds, because no SRAM access is made while stopped.
 

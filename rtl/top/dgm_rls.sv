@@ -140,27 +140,51 @@ module dgm_rls #(
 
   logic        run;
   logic [4:0]  slot_count;
+  logic [4:0]  slot_next;
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
 
   assign run = rls_enable & ~halt & ~bist_hold;
   assign phase = slot_count[1:0];
+  assign slot_next = slot_count + 5'd1;
+  assign phase_next = slot_next[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count <= '0;
     end else begin
-      slot_count <= slot_count + 5'd1;
+      slot_count <= slot_next;
+    end
+  end
+
+  // one phase copy per multiplier, so that each select stays beside its unit
+  logic [1:0] c_phase;
+  logic [1:0] n_phase;
+  logic [1:0] d_phase;
+  logic [1:0] e_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_phase <= '0;
+      n_phase <= '0;
+      d_phase <= '0;
+      e_phase <= '0;
+    end else begin
+      c_phase <= c_phase + 2'd1;
+      n_phase <= n_phase + 2'd1;
+      d_phase <= d_phase + 2'd1;
+      e_phase <= e_phase + 2'd1;
     end
   end
 
   // channel of the update in a given cycle of its slot
   logic [2:0] channel_request;
-  logic [2:0] channel_answer;
+  logic [2:0] channel_commit;
   logic [2:0] channel_write;
 
   assign channel_request = channel_at(slot_count, 5'd31);
-  assign channel_answer = channel_at(slot_count, 5'd5);
-  assign channel_write = channel_at(slot_count, 5'd28);
+  assign channel_commit = channel_at(slot_count, 5'd28);
+  assign channel_write = channel_at(slot_count, 5'd30);
 
   // pair requests
   logic request_now;
@@ -219,13 +243,45 @@ module dgm_rls #(
   logic [3:0]         state_tag [8];
   logic [7:0]         loaded;
 
+  // state reads: the channel select is registered a cycle ahead from the free-running
+  // counter, and the selected word is registered before it travels to a multiplier
+  logic [2:0]         p11_select;
+  logic [2:0]         p12_select;
+  logic [2:0]         p22_select;
+  logic [2:0]         theta1_select;
+  logic [2:0]         theta2_select;
+  logic [2:0]         tag_select;
+  logic [1:0]         answer_partition;
+  logic signed [31:0] p11_read;
+  logic signed [31:0] p12_read;
+  logic signed [31:0] p22_read;
+  logic signed [31:0] theta1_read;
+  logic signed [31:0] theta2_read;
+  logic [3:0]         tag_read;
+  logic               loaded_read;
+
+  always_ff @(posedge clk) begin
+    p11_select <= channel_at(slot_next, (phase_next == 2'd3) ? 5'd3 : 5'd24);
+    p12_select <= channel_at(slot_next, (phase_next == 2'd0) ? 5'd4 : 5'd25);
+    p22_select <= channel_at(slot_next, (phase_next == 2'd1) ? 5'd5 : 5'd26);
+    theta1_select <= channel_at(slot_next, (phase_next == 2'd2) ? 5'd6 : 5'd23);
+    theta2_select <= channel_at(slot_next, (phase_next == 2'd3) ? 5'd7 : 5'd24);
+    tag_select <= channel_at(slot_next, 5'd4);
+    answer_partition <= partition_of(channel_at(slot_next, 5'd5));
+    p11_read <= p11[p11_select];
+    p12_read <= p12[p12_select];
+    p22_read <= p22[p22_select];
+    theta1_read <= theta1[theta1_select];
+    theta2_read <= theta2[theta2_select];
+    tag_read <= state_tag[tag_select];
+    loaded_read <= loaded[tag_select];
+  end
+
   // answer selection in cycle 5
-  logic [1:0]  answer_partition;
   logic        answer_valid;
   logic        answer_load;
   pair_t       answer;
 
-  assign answer_partition = partition_of(channel_answer);
   assign answer_valid = ack_q[answer_partition] & fresh_q[answer_partition];
   assign answer.tag = tag_q[4*answer_partition +: 4];
   assign answer.hg = hg_q[12*answer_partition +: 12];
@@ -233,9 +289,7 @@ module dgm_rls #(
   assign answer.gain = gain_q[16*answer_partition +: 16];
   assign answer.offset = offset_q[16*answer_partition +: 16];
   assign answer.m = (lambda_m < 4'd4) ? 4'd4 : (lambda_m > 4'd12) ? 4'd12 : lambda_m;
-  assign answer_load = reload_q[answer_partition]
-                     | (answer.tag != state_tag[channel_answer])
-                     | ~loaded[channel_answer];
+  assign answer_load = reload_q[answer_partition] | (answer.tag != tag_read) | ~loaded_read;
 
   // slot occupancy: busy[n] marks the update in cycle n of its slot
   logic        busy0;
@@ -269,37 +323,10 @@ module dgm_rls #(
     end
   end
 
-  logic signed [15:0] x_stage;
-
-  assign x_stage = pair_hold[0].lg;
-
-  // state reads, two per field in different phases
-  logic [4:0] read_p11_cycle;
-  logic [4:0] read_p12_cycle;
-  logic [4:0] read_p22_cycle;
-  logic [4:0] read_theta1_cycle;
-  logic [4:0] read_theta2_cycle;
-
-  logic signed [31:0] p11_read;
-  logic signed [31:0] p12_read;
-  logic signed [31:0] p22_read;
-  logic signed [31:0] theta1_read;
-  logic signed [31:0] theta2_read;
-
-  assign read_p11_cycle = (phase == 2'd1) ? 5'd5 : 5'd24;
-  assign read_p12_cycle = (phase == 2'd2) ? 5'd6 : 5'd25;
-  assign read_p22_cycle = (phase == 2'd3) ? 5'd7 : 5'd25;
-  assign read_theta1_cycle = (phase == 2'd0) ? 5'd8 : 5'd27;
-  assign read_theta2_cycle = (phase == 2'd1) ? 5'd9 : 5'd26;
-
-  assign p11_read = p11[channel_at(slot_count, read_p11_cycle)];
-  assign p12_read = p12[channel_at(slot_count, read_p12_cycle)];
-  assign p22_read = p22[channel_at(slot_count, read_p22_cycle)];
-  assign theta1_read = theta1[channel_at(slot_count, read_theta1_cycle)];
-  assign theta2_read = theta2[channel_at(slot_count, read_theta2_cycle)];
-
   // multiplier C: p11 * x, p12 * x, a * x, theta1 * x in cycles 5 to 8
-  logic signed [31:0] c_a;
+  logic signed [31:0] c_a_q;
+  logic signed [15:0] c_x_q;
+  logic signed [31:0] c_add_q;
   logic signed [15:0] c_b;
   logic signed [47:0] c_product;
   logic signed [31:0] a_hold [5];
@@ -309,23 +336,27 @@ module dgm_rls #(
   logic signed [23:0] e_hold [5];
   logic signed [31:0] ab_next;
 
-  always_comb begin
-    case (phase)
+  // x of the first product comes straight from the boundary register
+  assign c_b = (c_phase == 2'd1) ? answer.lg : c_x_q;
+  assign ab_next = sat32((c_product >>> 15) + 48'(c_add_q));
+
+  always_ff @(posedge clk) begin
+    case (c_phase)
+      2'd0: begin
+        c_a_q <= p11_read;
+        c_add_q <= theta2_read >>> 10;
+      end
       2'd1: begin
-        c_a = p11_read;
-        c_b = answer.lg;
+        c_a_q <= p12_read;
+        c_x_q <= answer.lg;
+        c_add_q <= p12_read >>> 5;
       end
       2'd2: begin
-        c_a = p12_read;
-        c_b = x_stage;
-      end
-      2'd3: begin
-        c_a = a_hold[0];
-        c_b = x_stage;
+        c_a_q <= ab_next;
+        c_add_q <= p22_read >>> 5;
       end
       default: begin
-        c_a = theta1_read;
-        c_b = x_stage;
+        c_a_q <= theta1_read;
       end
     endcase
   end
@@ -335,32 +366,31 @@ module dgm_rls #(
     .B_WIDTH (16)
   ) u_mult_c (
     .clk     (clk),
-    .a       (c_a),
+    .a       (c_a_q),
     .b       (c_b),
     .product (c_product)
   );
 
-  assign ab_next = sat32((c_product >>> 15) + ((phase == 2'd2) ? (p12_read >>> 5) : (p22_read >>> 5)));
   assign d_sum = $signed({26'd0, lambda_word(pair_hold[0].m)}) + (c_product >>> 10) + b_hold[0];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (c_phase == 2'd2) begin
       a_hold[0] <= ab_next;
       for (int i = 1; i < 5; i++) begin
         a_hold[i] <= a_hold[i-1];
       end
     end
-    if (phase == 2'd3) begin
+    if (c_phase == 2'd3) begin
       b_hold[0] <= ab_next;
       for (int i = 1; i < 5; i++) begin
         b_hold[i] <= b_hold[i-1];
       end
     end
-    if (phase == 2'd0) begin
+    if (c_phase == 2'd0) begin
       d_stage <= (d_sum < D_FLOOR) ? D_FLOOR[38:0] : d_sum[38:0];
     end
-    if (phase == 2'd1) begin
-      e_hold[0] <= sat24($signed({16'd0, pair_hold[0].hg, 8'd0}) - (c_product >>> 20) - 48'(theta2_read >>> 10));
+    if (c_phase == 2'd1) begin
+      e_hold[0] <= sat24($signed({16'd0, pair_hold[0].hg, 8'd0}) - (c_product >>> 20) - 48'(c_add_q));
       for (int i = 1; i < 5; i++) begin
         e_hold[i] <= e_hold[i-1];
       end
@@ -404,31 +434,34 @@ module dgm_rls #(
   end
 
   // multiplier N: dn * r0, r0 * t0, dn * r1, r1 * t1 in cycles 12, 14, 17 and 19
-  logic signed [24:0] n_a;
+  logic signed [24:0] n_a_q;
+  logic signed [26:0] n_b_q;
   logic signed [26:0] n_b;
   logic signed [51:0] n_product;
-  logic [25:0]        t0_stage;
   logic [23:0]        r1_stage;
-  logic [25:0]        t1_stage;
   logic [23:0]        r2_stage;
 
-  always_comb begin
-    case (phase)
+  // the seed enters from the output register beside the table, the other
+  // operands from registers of the multiplier; t0 and t1 are written straight
+  // into the operand register
+  assign n_b = (n_phase == 2'd0) ? $signed({3'd0, seed_dout, 8'd0}) : n_b_q;
+
+  always_ff @(posedge clk) begin
+    case (n_phase)
+      2'd3: begin
+        n_a_q <= $signed({1'b0, dn_hold[0]});
+      end
       2'd0: begin
-        n_a = $signed({1'b0, dn_hold[0]});
-        n_b = $signed({3'd0, seed_dout, 8'd0});
+        n_a_q <= $signed({1'b0, dn_hold[1]});
+        n_b_q <= $signed({3'd0, r1_stage});
       end
       2'd1: begin
-        n_a = $signed({1'b0, dn_hold[1]});
-        n_b = $signed({3'd0, r1_stage});
-      end
-      2'd2: begin
-        n_a = $signed({1'b0, r0_stage});
-        n_b = $signed({1'b0, t0_stage});
+        n_a_q <= $signed({1'b0, r0_stage});
+        n_b_q <= $signed({1'b0, nr_correction(n_product)});
       end
       default: begin
-        n_a = $signed({1'b0, r1_stage});
-        n_b = $signed({1'b0, t1_stage});
+        n_a_q <= $signed({1'b0, r1_stage});
+        n_b_q <= $signed({1'b0, nr_correction(n_product)});
       end
     endcase
   end
@@ -438,54 +471,56 @@ module dgm_rls #(
     .B_WIDTH (27)
   ) u_mult_n (
     .clk     (clk),
-    .a       (n_a),
+    .a       (n_a_q),
     .b       (n_b),
     .product (n_product)
   );
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      t0_stage <= nr_correction(n_product);
-    end
-    if (phase == 2'd3) begin
+    if (n_phase == 2'd3) begin
       r1_stage <= nr_reciprocal(n_product);
     end
-    if (phase == 2'd2) begin
-      t1_stage <= nr_correction(n_product);
-    end
-    if (phase == 2'd0) begin
+    if (n_phase == 2'd0) begin
       r2_stage <= nr_reciprocal(n_product);
     end
   end
 
-  // multiplier D: a * r2, b * r2, k1 * a, k1 * b in cycles 21 to 24
-  logic signed [31:0] d_a;
-  logic signed [31:0] d_b;
+  // multiplier D: a * r2, b * r2, k1 * e, k2 * e in cycles 22 to 25
+  logic signed [31:0] d_a_q;
+  logic signed [31:0] d_b_q;
+  logic [5:0]         d_shift_q;
+  logic signed [31:0] d_theta_q;
   logic signed [63:0] d_product;
-  logic signed [63:0] gain_shifted;
-  logic signed [31:0] d_covariance;
+  logic signed [31:0] gain_next;
+  logic signed [31:0] theta_next;
   logic signed [31:0] k1_stage;
   logic signed [31:0] k2_stage;
-  logic signed [31:0] p11_update;
-  logic signed [31:0] p12_update;
+  logic signed [31:0] theta1_stage;
+  logic signed [31:0] theta2_stage;
 
-  always_comb begin
-    case (phase)
+  assign gain_next = sat32(d_product >>> d_shift_q);
+  assign theta_next = sat32(64'(d_theta_q) + (d_product >>> 16));
+
+  always_ff @(posedge clk) begin
+    case (d_phase)
       2'd1: begin
-        d_a = a_hold[3];
-        d_b = $signed({8'd0, r2_stage});
+        d_a_q <= a_hold[3];
+        d_b_q <= $signed({8'd0, r2_stage});
+        d_theta_q <= theta2_read;
       end
       2'd2: begin
-        d_a = b_hold[3];
-        d_b = $signed({8'd0, r2_stage});
+        d_a_q <= b_hold[3];
+        d_b_q <= $signed({8'd0, r2_stage});
+        d_shift_q <= shift_hold[3];
       end
       2'd3: begin
-        d_a = k1_stage;
-        d_b = a_hold[4];
+        d_a_q <= gain_next;
+        d_b_q <= 32'(e_hold[3]);
       end
       default: begin
-        d_a = k1_stage;
-        d_b = b_hold[4];
+        d_a_q <= gain_next;
+        d_b_q <= 32'(e_hold[3]);
+        d_theta_q <= theta1_read;
       end
     endcase
   end
@@ -495,50 +530,56 @@ module dgm_rls #(
     .B_WIDTH (32)
   ) u_mult_d (
     .clk     (clk),
-    .a       (d_a),
-    .b       (d_b),
+    .a       (d_a_q),
+    .b       (d_b_q),
     .product (d_product)
   );
 
-  assign gain_shifted = d_product >>> shift_hold[3];
-  assign d_covariance = sat32(64'((phase == 2'd0) ? p11_read : p12_read) - (d_product >>> 21));
-
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      k1_stage <= sat32(gain_shifted);
+    if (d_phase == 2'd3) begin
+      k1_stage <= gain_next;
     end
-    if (phase == 2'd3) begin
-      k2_stage <= sat32(gain_shifted);
+    if (d_phase == 2'd0) begin
+      k2_stage <= gain_next;
     end
-    if (phase == 2'd0) begin
-      p11_update <= d_covariance;
+    if (d_phase == 2'd1) begin
+      theta1_stage <= theta_next;
     end
-    if (phase == 2'd1) begin
-      p12_update <= d_covariance;
+    if (d_phase == 2'd2) begin
+      theta2_stage <= theta_next;
     end
   end
 
-  // multiplier E: k2 * b, k2 * e, k1 * e in cycles 24 to 26
-  logic signed [31:0] e_a;
-  logic signed [31:0] e_b;
+  // multiplier E: k1 * a, k1 * b, k2 * b in cycles 25 to 27
+  logic signed [31:0] e_a_q;
+  logic signed [31:0] e_b_q;
+  logic signed [31:0] e_base_q;
   logic signed [63:0] e_product;
+  logic signed [31:0] covariance_next;
+  logic signed [31:0] p11_update;
+  logic signed [31:0] p12_update;
   logic signed [31:0] p22_update;
-  logic signed [31:0] theta1_stage;
-  logic signed [31:0] theta2_stage;
 
-  always_comb begin
-    case (phase)
+  assign covariance_next = sat32(64'(e_base_q) - (e_product >>> 21));
+
+  always_ff @(posedge clk) begin
+    case (e_phase)
       2'd0: begin
-        e_a = k2_stage;
-        e_b = b_hold[4];
+        e_a_q <= k1_stage;
+        e_b_q <= a_hold[4];
       end
       2'd1: begin
-        e_a = k2_stage;
-        e_b = 32'(e_hold[3]);
+        e_a_q <= k1_stage;
+        e_b_q <= b_hold[4];
+        e_base_q <= p11_read;
+      end
+      2'd2: begin
+        e_a_q <= k2_stage;
+        e_b_q <= b_hold[4];
+        e_base_q <= p12_read;
       end
       default: begin
-        e_a = k1_stage;
-        e_b = 32'(e_hold[4]);
+        e_base_q <= p22_read;
       end
     endcase
   end
@@ -548,25 +589,27 @@ module dgm_rls #(
     .B_WIDTH (32)
   ) u_mult_e (
     .clk     (clk),
-    .a       (e_a),
-    .b       (e_b),
+    .a       (e_a_q),
+    .b       (e_b_q),
     .product (e_product)
   );
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      p22_update <= sat32(64'(p22_read) - (e_product >>> 21));
+    if (e_phase == 2'd2) begin
+      p11_update <= covariance_next;
     end
-    if (phase == 2'd2) begin
-      theta2_stage <= sat32(64'(theta2_read) + (e_product >>> 16));
+    if (e_phase == 2'd3) begin
+      p12_update <= covariance_next;
     end
-    if (phase == 2'd3) begin
-      theta1_stage <= sat32(64'(theta1_read) + (e_product >>> 16));
+    if (e_phase == 2'd0) begin
+      p22_update <= covariance_next;
     end
   end
 
-  // division by lambda as 1 + 2^-m + 2^-2m + 2^-3m, in cycles 25 to 27
-  logic [3:0]         m_stage;
+  // division by lambda as 1 + 2^-m + 2^-2m + 2^-3m, in cycles 27 to 29
+  logic [5:0]         shift_m1;
+  logic [5:0]         shift_m2;
+  logic [5:0]         shift_m3;
   logic signed [31:0] divide_base;
   logic signed [35:0] divide_sum;
   logic signed [31:0] p11_divided;
@@ -574,49 +617,81 @@ module dgm_rls #(
   logic signed [31:0] p22_divided;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      m_stage <= pair_hold[4].m;
+    if (e_phase == 2'd2) begin
+      shift_m1 <= 6'(pair_hold[5].m);
+      shift_m2 <= 6'(pair_hold[5].m) << 1;
+      shift_m3 <= 6'(pair_hold[5].m) * 6'd3;
     end
   end
 
   always_comb begin
-    case (phase)
-      2'd1:    divide_base = p11_update;
-      2'd2:    divide_base = p12_update;
+    case (e_phase)
+      2'd3:    divide_base = p11_update;
+      2'd0:    divide_base = p12_update;
       default: divide_base = p22_update;
     endcase
   end
 
   assign divide_sum = 36'(divide_base)
-                    + 36'(divide_base >>> m_stage)
-                    + 36'(divide_base >>> (5'(m_stage) << 1))
-                    + 36'(divide_base >>> (6'(m_stage) * 6'd3));
+                    + 36'(divide_base >>> shift_m1)
+                    + 36'(divide_base >>> shift_m2)
+                    + 36'(divide_base >>> shift_m3);
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (e_phase == 2'd3) begin
       p11_divided <= sat32(64'(divide_sum));
     end
-    if (phase == 2'd2) begin
+    if (e_phase == 2'd0) begin
       p12_divided <= sat32(64'(divide_sum));
     end
-    if (phase == 2'd3) begin
+    if (e_phase == 2'd1) begin
       p22_divided <= sat32(64'(divide_sum));
     end
   end
 
-  // covariance bound and state write in cycle 28
+  // commit in cycle 28: write-back, trace entry and count; the state follows in cycle 30
+  logic               commit_now;
+  logic               commit_load;
+  logic [1:0]         write_pending;
+  logic [1:0]         write_pending_load;
   logic               write_now;
   logic               write_load;
   logic               bounded;
   logic [15:0]        final_gain;
   logic [15:0]        final_offset;
+  logic signed [31:0] write_theta1;
+  logic signed [31:0] write_theta2;
   logic [63:0]        trace_entry;
+  logic [3:0]         wb_tag_word;
 
-  assign write_now = busy[28] & run;
-  assign write_load = load[28];
+  assign commit_now = busy[28] & run;
+  assign commit_load = load[28];
+  assign final_gain = commit_load ? pair_hold[5].gain : gain_word(theta1_stage);
+  assign final_offset = commit_load ? pair_hold[5].offset : offset_word(theta2_stage);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= '0;
+      write_pending_load <= '0;
+    end else begin
+      write_pending <= {write_pending[0], commit_now};
+      write_pending_load <= {write_pending_load[0], commit_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      write_theta1 <= commit_load ? $signed({2'd0, pair_hold[5].gain, 14'd0}) : theta1_stage;
+      write_theta2 <= commit_load ? $signed({{2{pair_hold[5].offset[15]}}, pair_hold[5].offset, 14'd0})
+                                  : theta2_stage;
+    end
+  end
+
+  // covariance bound and state write in cycle 30; a committed update is written even if
+  // the engine stops after cycle 28
+  assign write_now = write_pending[1];
+  assign write_load = write_pending_load[1];
   assign bounded = (p11_divided > P_BOUND) | (p22_divided > P_BOUND);
-  assign final_gain = write_load ? pair_hold[5].gain : gain_word(theta1_stage);
-  assign final_offset = write_load ? pair_hold[5].offset : offset_word(theta2_stage);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -630,17 +705,15 @@ module dgm_rls #(
       end
       loaded <= '0;
     end else if (write_now) begin
+      theta1[channel_write] <= write_theta1;
+      theta2[channel_write] <= write_theta2;
       if (write_load) begin
-        theta1[channel_write] <= $signed({2'd0, pair_hold[5].gain, 14'd0});
-        theta2[channel_write] <= $signed({{2{pair_hold[5].offset[15]}}, pair_hold[5].offset, 14'd0});
         p11[channel_write] <= P_RESET;
         p12[channel_write] <= '0;
         p22[channel_write] <= P_RESET;
-        state_tag[channel_write] <= pair_hold[5].tag;
+        state_tag[channel_write] <= wb_tag_word;
         loaded[channel_write] <= 1'b1;
       end else begin
-        theta1[channel_write] <= theta1_stage;
-        theta2[channel_write] <= theta2_stage;
         p11[channel_write] <= bounded ? p11_update : p11_divided;
         p12[channel_write] <= bounded ? p12_update : p12_divided;
         p22[channel_write] <= bounded ? p22_update : p22_divided;
@@ -649,7 +722,6 @@ module dgm_rls #(
   end
 
   // write-back and trace entry
-  logic [3:0]  wb_tag_word;
   logic [15:0] wb_gain_word;
   logic [15:0] wb_offset_word;
   logic        wb_chan_bit;
@@ -661,11 +733,11 @@ module dgm_rls #(
       update_count <= '0;
     end else begin
       wb_valid <= '0;
-      if (write_now) begin
+      if (commit_now) begin
         update_count <= update_count + 16'd1;
-        if (!write_load && wb_enable) begin
-          wb_valid[partition_of(channel_write)] <= 1'b1;
-          wb_chan_bit <= local_of(channel_write);
+        if (!commit_load && wb_enable) begin
+          wb_valid[partition_of(channel_commit)] <= 1'b1;
+          wb_chan_bit <= local_of(channel_commit);
         end
       end
     end
@@ -676,7 +748,7 @@ module dgm_rls #(
       wb_tag_word <= pair_hold[5].tag;
       wb_gain_word <= final_gain;
       wb_offset_word <= final_offset;
-      trace_entry <= {final_offset, final_gain, pair_hold[5].lg, pair_hold[5].hg, write_load, channel_write};
+      trace_entry <= {final_offset, final_gain, pair_hold[5].lg, pair_hold[5].hg, commit_load, channel_commit};
     end
   end
 

@@ -400,9 +400,10 @@ module tb_rls #(
     end
   end
 
-  // exact schedule: every state change lands in cycle 28 of the channel's own slot, while running
+  // exact schedule: every state change lands in cycle 30 of the channel's own slot, for an
+  // update that was running in cycle 28
   logic               stopped;
-  logic               stopped_q;
+  logic [2:0]         stopped_q;
   logic               rst_n_q;
   logic signed [31:0] seen_theta1 [8];
   logic signed [31:0] seen_theta2 [8];
@@ -416,7 +417,7 @@ module tb_rls #(
   assign stopped = halt | bist_hold | ~rls_enable;
 
   always @(posedge clk) begin
-    stopped_q <= stopped;
+    stopped_q <= {stopped_q[1:0], stopped};
     rst_n_q <= rst_n;
     for (int c = 0; c < 8; c++) begin
       if (rst_n && rst_n_q
@@ -424,9 +425,9 @@ module tb_rls #(
               || dut.p12[c] != seen_p12[c] || dut.p22[c] != seen_p22[c] || dut.state_tag[c] != seen_tag[c]
               || dut.loaded[c] != seen_loaded[c])) begin
         state_writes++;
-        if (cycle - 1 - slot_start[c] != 28 || stopped_q) begin
-          $error("channel %0d state changed in cycle %0d of its slot, stopped %b", c, cycle - 1 - slot_start[c],
-                 stopped_q);
+        if (cycle - 1 - slot_start[c] != 30 || stopped_q[2]) begin
+          $error("channel %0d state changed in cycle %0d of its slot, stopped in cycle 28 %b", c,
+                 cycle - 1 - slot_start[c], stopped_q[2]);
           errors++;
         end
       end
@@ -469,7 +470,7 @@ module tb_rls #(
   int     frozen_reads = 0;
 
   always @(posedge clk) begin
-    if (rst_n && stopped_q && (pair_req != 0 || wb_valid != 0)) begin
+    if (rst_n && stopped_q[0] && (pair_req != 0 || wb_valid != 0)) begin
       $error("stopped engine drives pair_req %b wb_valid %b", pair_req, wb_valid);
       errors++;
     end
