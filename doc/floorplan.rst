@@ -84,8 +84,39 @@ the rest of the south strip and both side margins are placement blockages of
 20% density, so that only buffers and the I/O registers use them. At the
 first trial's density of 0.62 the placer spread the RLS engine over the whole
 die, with multiplier C in the south-west corner 1.4 mm from its operands.
-The two rows above each partition stay empty, because the top's straps stop
-short of the partition and the rail between them would have no via.
+The two rows above each partition stay empty. They were kept out for an
+earlier grid whose straps stopped short of the partitions; the trunks now
+cross them, so they could hold cells.
+
+Sample reset trunk
+------------------
+
+The sample reset reaches the valid registers of the I/O blocks (six in each
+block) through a trunk of fixed sg13g2_buf_8 cells rather than the repair
+buffers, because the channels hold no cells and a tree from the north strip
+would cross 1.4 mm of channel without a repeater. The placement stage builds
+it after the synthesis buffers are removed:
+
+============================ ===================================================
+part                         place
+============================ ===================================================
+root                         north strip, three rows above the partitions, at
+                             the centre of the channel between u_part1 and
+                             u_part2
+channel                      five buffers down that channel, 350 um apart at
+                             most, the last in the row under the channel
+spine                        row 6 of the south strip, each way from the
+                             channel, at most 350 um apart
+leaves                       8 um from the near side of each I/O block; each
+                             drives its block's six valid registers
+============================ ===================================================
+
+The root is driven by a copy of the reset's test bypass mux, placed freely,
+since repair would otherwise hang the root at the far end of the tree it
+grows for the north strip. Each buffer takes only its own site out of the
+blockage under it, so no other cell can enter the channel. The trunk's nets
+are kept from repair. The remaining sinks of the reset stay on the repaired
+tree in the north strip.
 
 Power grid
 ----------
@@ -97,40 +128,81 @@ In the partition, the Metal1 rails (0.44 um) join TopMetal1 straps of 3 um at a
 30 um pitch, which are the partition's supply pins over their whole length.
 Over the SRAMs, Metal5 straps of 2.2 um at a 40 um pitch cross their upright
 Metal4 supply pins. The peak estimate is 62 mW (1.08 V, 57 mA). A rail carries
-at most 15 um of one row's current to a strap. The top's TopMetal2 straps
-cross every TopMetal1 strap at most 100 um apart, so the analysis feeds each
-strap every 100 um.
+at most 15 um of one row's current to a strap. The partition's analysis feeds
+each strap every 100 um; at the top every strap is fed over its whole length.
 
-At the top, TopMetal2 straps of 20 um at an 80 um pitch cross every partition
-strap with a via at each crossing, so each partition strap is joined at least
-every 80 um. TopMetal1 straps of 10 um, a VDD and VSS pair 4 um apart, repeat
-at 97.6 um, a tenth of the partition pitch, so that one pair stands in the
-middle of every channel and side margin and runs the full height of the die,
-8 um clear of the partitions. These carry the current of the five north taps
-to the south strip in the top's own metal, and the same pairs feed the rails
-of both strips. Five taps of 30 um a rail sit on the northmost TopMetal2 strap
-of each net.
+At the top, all current enters at five taps a rail on the north edge, and
+most of it is drawn by the partitions up to 1.6 mm to the south. TopMetal2
+carries nothing but supply, so it takes the vertical run. A TopMetal2 trunk
+of 9 um lies over every partition strap, with a via array along the whole
+overlap, so the trunks alternate VDD and VSS every 15 um (60% of the layer).
+The channels and side margins carry trunks on the same 15 um pattern, and
+every trunk runs from the south edge to the north buses. The rails of both
+strips, and the Metal5 straps over the two SRAMs, take via stacks wherever a
+trunk of their net crosses them.
+
+Along the north edge, a VDD bus of 30 um lies 5.67 um inside the die edge,
+and a VSS bus of 30 um lies 5 um below it. The VSS trunks end in the VSS bus.
+The VDD trunks end 5 um below the VSS bus and reach the VDD bus over
+TopMetal1 straps of their own width, which also feed the rails under the
+buses. Under every VSS trunk a TopMetal1 strap likewise runs from the VSS bus
+to the die edge. The five taps of each rail sit on its bus, at the centres
+of five equal parts of the edge. The rails along the north and south die
+edges lie half outside the die, so the TopMetal1 straps at both edges reach
+0.9 um beyond it to enclose the rails' vias.
+
+The metal follows from the current. The top draws I = 0.29 A a rail (four
+partitions at 57 mA and 63 mA in the strips), and 1.0% of 1.08 V is 10.8 mV.
+Of that, about 3 mV is given to each of the bus and the vertical run, and the
+rest to vias and rails.
+
+========================== ==========================================================
+segment                    sizing
+========================== ==========================================================
+bus between taps           a tap feeds 58 mA, half each way over 408 um, drawn
+                           evenly: dV = (I/2) R'(s/2) / 2. With TopMetal2 at
+                           0.0145 ohm per square, 3 mV needs a bus of 29 um; 30 um
+                           is drawn
+vertical run               current drawn evenly over L = 1.4 mm:
+                           dV = I R' L / (2 W). For 3 mV, W = 0.29 A x 0.0145 x
+                           1400 um / 6 mV = 980 um of TopMetal2 a net; the
+                           trunks give 1,224 um (30% of the die width), about
+                           2.4 mV, with the partition straps in parallel
+before                     TopMetal1 alone (124 partition straps of 3 um and
+                           five 10 um straps a net) gave 0.071 ohm, against
+                           0.017 ohm for the trunks
+TopVia2 into a partition   every strap has 1,400 um of overlap with its trunk;
+                           the partition's worst strap carries 1.8 mA, so the
+                           vias drop nothing that counts
+========================== ==========================================================
+
+Full 200 um windows of TopMetal2 read at most 68.7% against the layer's 70%,
+at the north edge where the buses are.
 
 Drop estimates
 --------------
 
-No workload activity exists yet, so every net toggles at 0.25 per cycle; the
-figures below are estimates at the slow corner, after placement and before the
-clock tree.
+The flow cannot simulate the workload on the placed netlist, so the analysis
+sets every signal to 0.25 transitions per clock_sample period. The sign-off
+workload on the routed partition (every channel in overlap, the RLS engine
+loading and updating) measured a mean of 0.125 transitions per period over
+all pins, clock pins included, and 30.4 mW at the typical corner, against the
+flow's 62 mW at the slow corner with 0.25. The peak workload keeps all eight
+channels in overlap and the RLS engine updating every slot, so its activity
+lies between the two. The figure of 0.25 covers it with a margin of about
+two. The figures below are estimates at the slow corner, after placement and
+before the clock tree.
 
 ========= ========= ========= ================================================
 level     VDD       VSS       note
 ========= ========= ========= ================================================
-dgm_part  0.21%     0.40%     worst at the channel clock gates
-dgm_top   3.0%      3.7%      worst in the south strip, against 1.0%
+dgm_part  0.39%     0.38%     worst at the channel clock gates
+dgm_top   0.59%     0.47%     VDD at the fabric clock mux, VSS at u_part1
 ========= ========= ========= ================================================
 
 The top's figure takes each partition at 62 mW drawn through its pins and
 gives the clock muxes, like the clock gates, the power of one clock buffer,
-since before the tree they would carry the whole clock net's switching. The
-current of all four partitions and the north strip must run up to 1.6 mm from
-five taps on the north edge through TopMetal1, which the 40 um channels limit
-to one pair each, so the 1.0% share is not met with these taps.
+since before the tree they would carry the whole clock net's switching.
 
 Scan
 ----

@@ -38,14 +38,20 @@ set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
 
 # grid
+# TopMetal2 trunks lie over every partition strap, 15 um apart and
+# alternating, so that each strap is fed over its whole length. Two buses
+# along the north edge carry the taps; the VDD trunks pass under the VSS bus
+# on TopMetal1.
 set rail_width 0.44
 set metal5_width 2.2
 set metal5_pitch 40.0
-set topmetal1_width 10.0
-set topmetal1_pitch 100.0
-set topmetal1_spacing 4.0
-set topmetal2_width 20.0
-set topmetal2_pitch 80.0
+set trunk_width 9.0
+set trunk_pitch 15.0
+set trunk_space 5.0
+set bus_height 30.0
+set bus_space 5.0
+set jumper_overlap 10.0
+set edge_overhang 0.9
 set tap_count 5
 set tap_width 30.0
 set ir_drop_limit_pct 1.0
@@ -62,6 +68,10 @@ set sync_first_stage_pattern {*stage1*}
 set place_density 0.80
 set strip_density 20
 set setup_target_ns -0.33
+# sample reset trunk to the i/o registers: fixed buffers at this spacing
+set reset_trunk_cell sg13g2_buf_8
+set reset_trunk_step 350.0
+set reset_leaf_gap 8.0
 
 # drop analysis
 set peak_activity 0.25

@@ -10,6 +10,168 @@ foreach {layer adjustment} $layer_adjustments {
 # synthesis buffered without places; the repairs below buffer by placement
 remove_buffers
 
+# The sample reset reaches the i/o registers in the south strip through a
+# trunk of fixed buffers: down the central channel, which holds no other
+# cells, then along the south strip to each register block. Repair leaves
+# the trunk alone.
+proc trunk_buffer {name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::reset_trunk_cell] $name]
+  set width [um [[$inst getMaster] getWidth]]
+  set x [expr {round(($x - $width / 2.0) / $::site_width) * $::site_width}]
+  set row [expr {int(floor($y / $::row_height))}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setLocation [dbu $x] [dbu [expr {$row * $::row_height}]]
+  $inst setPlacementStatus FIRM
+  clear_site $inst
+  return $inst
+}
+
+# a fixed trunk buffer takes its site out of any blockage over it
+proc clear_site {inst} {
+  set site [$inst getBBox]
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= [$site xMax] || [$box xMax] <= [$site xMin] || [$box yMin] >= [$site yMax] || [$box yMax] <= [$site yMin]} {
+      continue
+    }
+    set soft [$blockage isSoft]
+    set density [$blockage getMaxDensity]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    lassign [list [$site xMin] [$site yMin] [$site xMax] [$site yMax]] sx0 sy0 sx1 sy1
+    odb::dbBlockage_destroy $blockage
+    set pieces [list [list $bx0 $by0 $sx0 $by1] [list $sx1 $by0 $bx1 $by1] \
+      [list $sx0 $by0 $sx1 $sy0] [list $sx0 $sy1 $sx1 $by1]]
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      set x0 [expr {max($x0, $bx0)}]
+      set x1 [expr {min($x1, $bx1)}]
+      set y0 [expr {max($y0, $by0)}]
+      set y1 [expr {min($y1, $by1)}]
+      if {$x1 > $x0 && $y1 > $y0} {
+        set part [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
+        $part setMaxDensity $density
+        if {$soft} {
+          $part setSoft
+        }
+      }
+    }
+  }
+}
+
+proc drive_with {inst net_name loads} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $net_name]
+    [$inst findITerm X] connect $net
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $net
+}
+
+if {$level eq "dgm_top"} {
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set partitions [insts_of_master dgm_part]
+  set part_boxes [lmap inst $partitions {$inst getBBox}]
+
+  # the valid registers' resets, by block; data registers' resets are tied
+  set reset_net ""
+  set sinks [dict create]
+  set extents [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^gen_io\\?\[(\d+)\\?\]\.u_io_regs\.} [$inst getName] -> group]} {
+      continue
+    }
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $extents $group]} {
+      dict set extents $group [list [um [$box xMin]] [um [$box xMax]]]
+    }
+    lassign [dict get $extents $group] x0 x1
+    dict set extents $group [list [expr {min($x0, [um [$box xMin]])}] [expr {max($x1, [um [$box xMax]])}]]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match {*tie*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set reset_net [$pin getNet]
+    dict lappend sinks $group $pin
+  }
+  puts "sample reset trunk from [$reset_net getName]: [join [lmap g [dict keys $sinks] {llength [dict get $sinks $g]}] { }] valid registers"
+
+  # block centres: below the margin or channel west of each partition
+  set centres {}
+  foreach group [lsort -integer [dict keys $extents]] {
+    lappend centres [expr {([lindex [dict get $extents $group] 0] + [lindex [dict get $extents $group] 1]) / 2.0}]
+  }
+  set channel_x [expr {[um [[lindex $part_boxes [expr {[llength $part_boxes] / 2}]] xMin]] - $channel_width / 2.0}]
+  set north_y [expr {[um [[lindex $part_boxes 0] yMax]] + $partition_halo + 3 * $row_height}]
+  set south_y [expr {$south_strip - $partition_halo}]
+  set spine_y [expr {$south_strip / 2.0}]
+
+  # down the channel
+  set trunk_nets {}
+  set top [trunk_buffer reset_trunk_0 $channel_x $north_y]
+  set previous $top
+  set steps [expr {int(ceil(($north_y - $south_y) / $reset_trunk_step))}]
+  for {set k 1} {$k <= $steps} {incr k} {
+    set y [expr {$north_y - $k * ($north_y - $south_y) / $steps}]
+    set buffer [trunk_buffer reset_trunk_$k $channel_x $y]
+    lappend trunk_nets [drive_with $previous reset_trunk_net_$k [list [$buffer findITerm A]]]
+    set previous $buffer
+  }
+  set bottom $previous
+
+  # along the south strip, each way from the channel, with a leaf on the
+  # near side of each block
+  foreach direction {-1 1} {
+    set previous $bottom
+    set x $channel_x
+    set order {}
+    for {set group 0} {$group < [llength $centres]} {incr group} {
+      set offset [expr {$direction * ([lindex $centres $group] - $channel_x)}]
+      if {$offset > 1.0 || ($direction > 0 && abs($offset) <= 1.0)} {
+        lappend order [list $group $offset]
+      }
+    }
+    foreach item [lsort -real -index 1 $order] {
+      lassign $item group offset
+      set near_edge [lindex [dict get $extents $group] [expr {$direction < 0 ? 1 : 0}]]
+      set target [expr {$near_edge - $direction * $reset_leaf_gap}]
+      set hops [expr {max(1, int(ceil(abs($target - $x) / $reset_trunk_step)))}]
+      for {set k 1} {$k <= $hops} {incr k} {
+        set buffer [trunk_buffer reset_spine_${group}_$k [expr {$x + $k * ($target - $x) / $hops}] $spine_y]
+        lappend trunk_nets [drive_with $previous reset_spine_net_${group}_$k [list [$buffer findITerm A]]]
+        set previous $buffer
+      }
+      lappend trunk_nets [drive_with $previous reset_leaf_net_$group [dict get $sinks $group]]
+      set x $target
+    }
+  }
+  # The trunk takes the reset from a copy of its driver (the test bypass
+  # mux), or repair would hang the root at the end of the tree it grows for
+  # the north strip.
+  set driver [[$reset_net getFirstOutput] getInst]
+  if {[$driver findITerm CLK] eq "NULL"} {
+    set copy [odb::dbInst_create $block [$driver getMaster] reset_trunk_driver]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    lappend trunk_nets [drive_with $copy reset_trunk_net_0 [list [$top findITerm A]]]
+  } else {
+    [$top findITerm A] connect $reset_net
+  }
+  set_dont_touch [lsort -unique $trunk_nets]
+}
+
 # first placement, for the chain order
 global_placement -density $place_density -skip_io
 set step_time [clock seconds]

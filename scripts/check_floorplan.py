@@ -60,6 +60,38 @@ def read_def(path):
     return die, components, pins
 
 
+def supply_density(path, layer, window, step):
+    """Worst share of a layer's supply wires in any full window, on a 1 um raster."""
+    import numpy
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    width, height = int(round(die[2] - die[0])), int(round(die[3] - die[1]))
+    grid = numpy.zeros((height + 1, width + 1), dtype=bool)
+    section = re.search(r"SPECIALNETS \d+ ;(.*?)END SPECIALNETS", text, re.S).group(1)
+    pattern = r"(?:ROUTED|NEW) %s (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)" % layer
+    for wire, x0, y0, x1, y1 in re.findall(pattern, section):
+        half = float(wire) / units / 2
+        x0, y0 = float(x0) / units, float(y0) / units
+        x1 = x0 if x1 == "*" else float(x1) / units
+        y1 = y0 if y1 == "*" else float(y1) / units
+        if x0 == x1:
+            shape = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+        else:
+            shape = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+        grid[max(0, int(round(shape[1]))):max(0, int(round(shape[3]))),
+             max(0, int(round(shape[0]))):max(0, int(round(shape[2])))] = True
+    grid = grid[:height, :width]
+    starts_y = sorted(set(list(range(0, height - window + 1, step)) + [height - window]))
+    starts_x = sorted(set(list(range(0, width - window + 1, step)) + [width - window]))
+    worst = (0.0, 0, 0)
+    for y in starts_y:
+        for x in starts_x:
+            worst = max(worst, (grid[y:y + window, x:x + window].mean(), x, y))
+    return worst
+
+
 def channel_ports(count_channels):
     names = []
     for channel in range(count_channels):
@@ -222,6 +254,23 @@ def main():
         widths = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
         checker.check("channel widths", all(0 <= w <= 40.0 for w in widths),
                       " ".join("%.2f" % w for w in widths) + " um (at most 40)")
+        # the channels hold no cell but the reset trunk's
+        in_channels = []
+        trunk = [name for name in components if name.startswith("reset_trunk_")]
+        for name, component in components.items():
+            if component in [c for _, c in partitions] or component[0] not in sizes:
+                continue
+            cx0, cy0, cx1, cy1 = box(component, sizes)
+            for left, right in zip(boxes, boxes[1:]):
+                if cx0 < right[0] and cx1 > left[2] and cy0 < left[3] and cy1 > left[1]:
+                    if not name.startswith("reset_trunk_"):
+                        in_channels.append(name)
+        checker.check("channels", trunk and not in_channels,
+                      "%d reset trunk cells, %d other cells in the channels%s" % (
+                          len(trunk), len(in_channels), (": " + in_channels[0]) if in_channels else ""))
+        density, x, y = supply_density(def_path, "TopMetal2", 200, 100)
+        checker.check("TopMetal2 density", density <= 0.70,
+                      "%.1f%% in the densest 200 um window, at (%d, %d) (at most 70)" % (100 * density, x, y))
         for master in (settings["seed_master"], settings["trace_master"]):
             for name, component in by_master.get(master, []):
                 x0, y0, x1, y1 = box(component, sizes)
