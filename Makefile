@@ -23,15 +23,18 @@ SDC_FILES_dgm_top := $(SDC_dgm_top) constraints/dgm_top_common.sdc
 # partition views, read by the top's synthesis and layout
 VIEWS := $(BUILD)/dgm_part/views
 VIEW_CORNERS := slow typ fast
-VIEW_SOURCE := $(BUILD)/dgm_part/4_place.odb
+VIEW_SOURCE := $(BUILD)/dgm_part/final.odb
 VIEW_FILES := $(VIEWS)/dgm_part.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dgm_part_$(corner).lib)
 
 # layout stages, and scripts that no stage is named after
 STAGE_NAMES := floorplan pdn place cts route eco final abstract
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGE_NAMES),flow/$(stage).tcl) $(wildcard flow/dgm_*.cfg.tcl),$(wildcard flow/*.tcl))
+# helpers of the stages from the clock tree on
+LATE_SHARED := flow/corners.tcl flow/clock_checks.tcl flow/stage_report.tcl
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGE_NAMES),flow/$(stage).tcl) $(wildcard flow/dgm_*.cfg.tcl) $(LATE_SHARED),$(wildcard flow/*.tcl))
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
-        views-part ci ci-front ci-flow ci-early ci-layout ci-floorplan signoff clean FORCE
+        views-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top \
+        handoff handoff-part handoff-top pictures ci-route ci ci-front ci-flow ci-early ci-layout ci-floorplan signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -75,12 +78,31 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.hash
 
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
 	$$(call run_layout,$(1),$$(DEF_SCRIPT),$$<,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/4_place_def.log)
+
+$(call late_stage,$(1),5_cts,cts,4_place,$(3))
+$(call late_stage,$(1),6_route,route,5_cts,$(3))
+$(call late_stage,$(1),7_eco,eco,6_route,$(3))
+$(call late_stage,$(1),final,final,7_eco,$(3))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $$(GDS_SCRIPT) $(4)
+	$$(call run_gds,$(1),$(BUILD)/$(1)/final.def,$(4),$$@,$(BUILD)/$(1)/logs/final_gds.log)
+endef
+
+# a layout stage from the clock tree on: level, output, script, input stage, views
+define late_stage
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(4).odb FORCE
+	$$(call stamp,$$(TOOL_FILES) flow/$(3).tcl flow/$(1).cfg.tcl $$(FLOW_SHARED) $$(LATE_SHARED) $$(SDC_FILES_$(1)) $$< $(5),$(1) $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call run_layout,$(1),flow/$(3).tcl,$(BUILD)/$(1)/$(4).odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
 # The top black-boxes dgm_part, timed by its slow view when one exists; its
 # layout needs all the views.
-$(eval $(call level_rules,dgm_part,,))
-$(eval $(call level_rules,dgm_top,$(VIEWS)/dgm_part_slow.lib,$(VIEW_FILES)))
+$(eval $(call level_rules,dgm_part,,,))
+$(eval $(call level_rules,dgm_top,$(VIEWS)/dgm_part_slow.lib,$(VIEW_FILES),$(BUILD)/dgm_part/final.gds))
 
 # partition views, each corner in a session of its own
 $(VIEWS)/views.hash: $(VIEW_SOURCE) FORCE
@@ -104,25 +126,86 @@ floorplan-top: $(BUILD)/dgm_top/2_floorplan.odb
 place-part: $(BUILD)/dgm_part/4_place.def
 place-top: $(BUILD)/dgm_top/4_place.def
 views-part: $(VIEW_FILES)
+cts-part: $(BUILD)/dgm_part/5_cts.odb
+route-part: $(BUILD)/dgm_part/6_route.odb
+eco-part: $(BUILD)/dgm_part/7_eco.odb
+final-part: $(BUILD)/dgm_part/final.gds
+cts-top: $(BUILD)/dgm_top/5_cts.odb
+route-top: $(BUILD)/dgm_top/6_route.odb
+eco-top: $(BUILD)/dgm_top/7_eco.odb
+final-top: $(BUILD)/dgm_top/final.gds
 
-# continuous integration: front-end checks, the flow at full size as far as
-# it goes, constraint checks on the placed designs and the floorplan check
+# hand-off views of the top, from its final layout
+TOP_VIEWS := $(BUILD)/dgm_top/views
+$(TOP_VIEWS)/views.hash: $(BUILD)/dgm_top/final.odb FORCE
+	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_top.cfg.tcl $(FLOW_SHARED) $(SDC_FILES_dgm_top) constraints/dgm_top_func.sdc $< $(VIEW_FILES),$(VIEW_CORNERS) $(TOOL_VERSIONS))
+
+$(TOP_VIEWS)/dgm_top_slow.lib: $(TOP_VIEWS)/views.hash
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,slow,$@,$(TOP_VIEWS)/dgm_top.lef,$(BUILD)/dgm_top/logs/views_slow.log)
+
+$(TOP_VIEWS)/dgm_top.lef: $(TOP_VIEWS)/dgm_top_slow.lib
+
+$(TOP_VIEWS)/dgm_top_typ.lib: $(TOP_VIEWS)/views.hash
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,typ,$@,,$(BUILD)/dgm_top/logs/views_typ.log)
+
+$(TOP_VIEWS)/dgm_top_fast.lib: $(TOP_VIEWS)/views.hash
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,fast,$@,,$(BUILD)/dgm_top/logs/views_fast.log)
+
+# hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and constraints of each level
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS_dgm_part := $(VIEW_FILES)
+HANDOFF_VIEWS_dgm_top := $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
+
+define handoff_rule
+handoff-$(2): $(BUILD)/$(1)/final.gds $$(HANDOFF_VIEWS_$(1))
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+	  $(BUILD)/$(1)/chains.json $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
+	cp constraints/$(1)_*.sdc $(HANDOFF)/$(1)/constraints/
+endef
+$(eval $(call handoff_rule,dgm_part,part))
+$(eval $(call handoff_rule,dgm_top,top))
+
+handoff: handoff-part handoff-top
+
+# pictures of the layouts for the documents, from the latest DEF of each level
+pictures: doc/images/dgm_part.png doc/images/dgm_top.png
+
+doc/images/dgm_part.png: $(BUILD)/dgm_part/final.gds scripts/layout_picture.tcl
+	$(call run_picture,$(BUILD)/dgm_part/final.def,,$@,$(BUILD)/dgm_part/logs/picture.log)
+
+doc/images/dgm_top.png: scripts/layout_picture.tcl FORCE
+	$(call run_picture,$(firstword $(wildcard $(BUILD)/dgm_top/final.def $(BUILD)/dgm_top/4_place.def)),$(VIEWS)/dgm_part.lef,$@,$(BUILD)/dgm_top/logs/picture.log)
+
+# continuous integration: front-end checks, the flow at full size through
+# detailed routing (a level that has never routed goes as far as it goes),
+# constraint checks on the placed designs and the floorplan check
 comma := ,
 FRONT_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-ci: ci-front ci-flow ci-early ci-layout ci-floorplan
+# levels that have routed once and must route in CI
+CI_ROUTED_LEVELS := dgm_part
+
+ci: ci-front ci-flow ci-route ci-early ci-layout ci-floorplan
 
 ci-front:
 	signoff run signoff/dgm_part.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_part.front
 	signoff run signoff/dgm_top.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_top.front
 
-ci-flow: place-part views-part place-top
+ci-flow: final-part views-part place-top
+	$(if $(filter dgm_top,$(CI_ROUTED_LEVELS)),$(MAKE) final-top,$(MAKE) final-top || echo "dgm_top has not routed yet: its flow goes as far as it goes")
+
+# router markers and negative slack must stand in signoff/pending
+ci-route: ci-flow
+	python3 scripts/ci_route_check.py --build $(BUILD) $(CI_ROUTED_LEVELS)
 
 ci-early: ci-flow
 	signoff run signoff/dgm_part.toml --early $(BUILD)/dgm_part/4_place.def --out $(BUILD)/signoff/dgm_part.early
 	signoff run signoff/dgm_top.toml --early $(BUILD)/dgm_top/4_place.def --out $(BUILD)/signoff/dgm_top.early
 
-# macros legal and every supply pin on the grid, on the placed DEF
+# macros legal and every supply pin on the grid, on the layout that each
+# level's sign-off configuration names
 ci-layout: ci-flow
 	signoff run signoff/dgm_part.toml --only macros,grid --out $(BUILD)/signoff/dgm_part.layout
 	signoff run signoff/dgm_top.toml --only macros,grid --out $(BUILD)/signoff/dgm_top.layout
@@ -131,9 +214,28 @@ ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py dgm_part
 	python3 scripts/check_floorplan.py dgm_top
 
+# Sign-off from a clean build: every level to GDS with its ECO stage, the
+# sign-off at each level (partition first) and the project's own checks on
+# the final netlists. Every step runs; make fails at the end if one failed.
+OWN_CHECKS := $(wildcard scripts/hold_buffer_area.py scripts/scan_shift_sim.py scripts/bist_sim.py scripts/flat_timing.tcl)
+
 signoff:
-	@echo "make signoff needs the routed levels, which the flow does not build yet"
-	@exit 1
+	$(MAKE) clean
+	@failed=""; \
+	$(MAKE) final-part views-part || failed="$$failed flow:dgm_part"; \
+	signoff run signoff/dgm_part.toml || failed="$$failed signoff:dgm_part"; \
+	$(MAKE) final-top || failed="$$failed flow:dgm_top"; \
+	signoff run signoff/dgm_top.toml || failed="$$failed signoff:dgm_top"; \
+	$(MAKE) handoff pictures || failed="$$failed handoff"; \
+	for check in $(OWN_CHECKS); do \
+	  case $$check in \
+	    scripts/hold_buffer_area.py) python3 $$check $(BUILD)/dgm_part/final.def $(BUILD)/dgm_top/final.def ;; \
+	    scripts/scan_shift_sim.py|scripts/bist_sim.py) python3 $$check --stage final ;; \
+	    scripts/flat_timing.tcl) $(call run_flat_timing,$$check,final) ;; \
+	  esac || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/handoff

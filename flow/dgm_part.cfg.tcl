@@ -43,8 +43,8 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 set rail_width 0.44
 set metal5_width 2.2
 set metal5_pitch 40.0
-set topmetal1_width 5.0
-set topmetal1_pitch 50.0
+set topmetal1_width 3.0
+set topmetal1_pitch 30.0
 set supply_pin_layer TopMetal1
 set peak_power_w 0.060
 set ir_drop_limit_pct 0.6
@@ -58,6 +58,37 @@ set sync_first_stage_pattern {*stage1*}
 # placement
 set place_density 0.62
 set setup_target_ns -0.33
+
+# clock tree
+# The kit's fanout limit of 8 binds the leaves. No buffer distance: the
+# tree builder keeps its own, and one of 160 um gave 29 levels.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_lead 0.5
+
+# timing repair
+# Limits keep a fifth in hand for the sign-off's extraction, which reads
+# wires about a tenth heavier than the flow's.
+set setup_margin 0.0
+set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
+
+# routing
+# Detailed routing is quickest with Metal2 and Metal3 held back at global
+# route; it stops before detailed route when global routes miss by more
+# than the floor.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+set route_slack_floor -0.15
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# eco
+set eco_hold_margin 0.05
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # drop analysis
 set peak_activity 0.25

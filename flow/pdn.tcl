@@ -31,6 +31,30 @@ if {$level eq "dgm_part"} {
 
 pdngen
 
+# the partition's supply pins are its TopMetal1 straps alone; the rails and
+# the SRAM straps that meet the edge get pins of their own, which go
+if {$level eq "dgm_part"} {
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      set kept {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+            lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        odb::dbBPin_destroy $bpin
+      }
+      set layer [$tech findLayer $supply_pin_layer]
+      foreach rect $kept {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$rect
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 # five supply taps a rail on the northmost TopMetal2 strap of each net
 proc add_taps {net_name} {
   set net [$::block findNet $net_name]

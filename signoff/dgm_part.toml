@@ -1,9 +1,14 @@
 include = "signoff/dgm_part.limits.toml"
 design = "designs/dgm_part.json"
 
+# a scratch build can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dgm_part/1_synth.v"
-def = "build/dgm_part/4_place.def"
+synth = "$build/dgm_part/1_synth.v"
+def = "$build/dgm_part/final.def"
+gds = "$build/dgm_part/final.gds"
 
 [[mode]]
 name = "func"

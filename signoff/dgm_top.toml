@@ -1,9 +1,14 @@
 include = "signoff/dgm_top.limits.toml"
 design = "design.json"
 
+# a scratch build can be judged with -D build=FOLDER; the top is judged on
+# its placement until it routes
+[vars]
+build = "build"
+
 [files]
-synth = "build/dgm_top/1_synth.v"
-def = "build/dgm_top/4_place.def"
+synth = "$build/dgm_top/1_synth.v"
+def = "$build/dgm_top/4_place.def"
 
 [[mode]]
 name = "func"
@@ -35,9 +40,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dgm_part"
-lef = "build/dgm_part/views/dgm_part.lef"
-gds = "build/dgm_part/final.gds"
-lib = { slow = "build/dgm_part/views/dgm_part_slow.lib", typical = "build/dgm_part/views/dgm_part_typ.lib", fast = "build/dgm_part/views/dgm_part_fast.lib" }
+lef = "$build/dgm_part/views/dgm_part.lef"
+gds = "$build/dgm_part/final.gds"
+lib = { slow = "$build/dgm_part/views/dgm_part_slow.lib", typical = "$build/dgm_part/views/dgm_part_typ.lib", fast = "$build/dgm_part/views/dgm_part_fast.lib" }
 
 # The neighbours drive every input from a 4x buffer or weaker and buffer
 # their own pins, so each output sees one buffer input and about 30 um of

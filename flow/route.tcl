@@ -1,0 +1,108 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/stage_report.tcl
+set stage_start [clock seconds]
+file mkdir $build/reports
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A hardened block's abstract carries no antenna values, so a diode stands
+# beside each of its inputs and beside each gate that one of its outputs
+# drives.
+if {[llength $block_masters]} {
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set diode_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set targets {}
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend targets $sink
+          }
+        }
+      } else {
+        continue
+      }
+      foreach target $targets {
+        set diode [odb::dbInst_create $block $diode_master "block_antenna_[incr diode_count]"]
+        [$diode findITerm A] connect $net
+        lassign [$target getAvgXY] found x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "block pins: $diode_count antenna diodes"
+  detailed_placement
+  check_placement
+  global_connect
+}
+
+# global route, stopped on overflow so that the congestion map is read first
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build/reports/6_route_congestion.rpt \
+  -guide_file $build/6_route.guide
+puts "global route took [expr {[clock seconds] - $stage_start}] s"
+
+# timing on the global routes
+estimate_parasitics -global_routing
+stage_report 6_route_global
+set step_time [clock seconds]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+puts "repair on global routes took [expr {[clock seconds] - $step_time}] s"
+
+# antennas, by diodes where bridges can't cure them
+repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+stage_report 6_route_repaired
+set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+  [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
+if {$setup_worst < $route_slack_floor || $hold_worst < $route_slack_floor} {
+  error [format "timing on global routes too far from closure (setup %.3f ns, hold %.3f ns): no detailed route" \
+    $setup_worst $hold_worst]
+}
+
+# detailed route
+set step_time [clock seconds]
+file delete -force $build/reports/6_route_drc.rpt
+detailed_route -output_drc $build/reports/6_route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+puts "detailed route took [expr {[clock seconds] - $step_time}] s"
+check_antennas -report_file $build/reports/6_route_antenna.rpt
+
+# the database before extraction, which drops the router's patches
+save_stage 6_route
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+stage_report 6_route
+note_drc 6_route $build/reports/6_route_drc.rpt
+puts "route stage took [expr {[clock seconds] - $stage_start}] s"

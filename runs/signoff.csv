@@ -1,0 +1,16 @@
+name,figure,value
+dgm_part,bench_latency_cycles,14
+dgm_part,bench_merged_msps,1200
+dgm_part,cell_area_um2,495498
+dgm_part,core_area_um2,1.31263e+06
+dgm_part,die_area_um2,1.31263e+06
+dgm_part,excepted_endpoints,2464
+dgm_part,exceptions,14
+dgm_part,hold_slack_ns,0.067784
+dgm_part,max_delays_ns,46.666
+dgm_part,period_ns,6.666
+dgm_part,power_mw,31.7071
+dgm_part,setup_slack_ns,0.902349
+dgm_part,synth_cells,23526
+dgm_part,timed_endpoints,37418
+dgm_part,wire_length_um,1.63381e+06
