@@ -7,8 +7,8 @@ LEVELS := dgm_part dgm_top
 
 include tools/flow.mk
 
-# turns the mutation check on in make ci once the testbench passes
-CI_MUTANTS ?= 0
+# the mutation check in make ci (0 leaves it out while working)
+CI_MUTANTS ?= 1
 
 # design descriptions give the RTL file lists
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -182,7 +182,7 @@ doc/images/dgm_top.png: scripts/layout_picture.tcl FORCE
 # detailed routing (a level that has never routed goes as far as it goes),
 # constraint checks on the placed designs and the floorplan check
 comma := ,
-FRONT_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+FRONT_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # levels that have routed once and must route in CI
 CI_ROUTED_LEVELS := dgm_part
