@@ -217,7 +217,7 @@ ci-floorplan: ci-flow
 # Sign-off from a clean build: every level to GDS with its ECO stage, the
 # sign-off at each level (partition first) and the project's own checks on
 # the final netlists. Every step runs; make fails at the end if one failed.
-OWN_CHECKS := $(wildcard scripts/hold_buffer_area.py scripts/scan_shift_sim.py scripts/bist_sim.py scripts/flat_timing.tcl)
+OWN_CHECKS := scripts/hold_buffer_area.py scripts/scan_shift_sim.py scripts/bist_sim.py tests/netlist/run_xcheck.py scripts/flat_timing.tcl
 
 signoff:
 	$(MAKE) clean
@@ -230,7 +230,7 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  case $$check in \
 	    scripts/hold_buffer_area.py) python3 $$check $(BUILD)/dgm_part/final.def $(BUILD)/dgm_top/final.def ;; \
-	    scripts/scan_shift_sim.py|scripts/bist_sim.py) python3 $$check --stage final ;; \
+	    scripts/scan_shift_sim.py|scripts/bist_sim.py|tests/netlist/run_xcheck.py) python3 $$check --stage final ;; \
 	    scripts/flat_timing.tcl) $(call run_flat_timing,$$check,final) ;; \
 	  esac || failed="$$failed $$check"; \
 	done; \

@@ -53,6 +53,27 @@ What it needs
   cluster size, skew bound, SRAM clock lead, repair margins, routing
   adjustments, fill cells).
 
+Second trial
+------------
+
+On the next placement of the top (setup WNS -0.34 ns, TNS -22.2 ns, 90%
+utilization, I/O registers fixed under their pins, a reset trunk down the
+central channel) the stage stopped twice at detailed placement::
+
+  [ERROR DPL-0036] Detailed placement failed, 287 sites short
+
+first for the 456 port buffers (269 inputs, 187 outputs), which have no
+sites beside the fixed I/O registers, and then, with the port buffers left
+out, for the repairs (8,025 sites short after 4,719 repair buffers and
+1,206 hold cells). The sample tree itself had improved: 4,853 sinks,
+latency 1.74 to 3.41 ns, 84 ps of slew at the registers. The SRAMs led
+their DOUT registers by only 0.06 to 0.09 ns at the slow corner and -0.009
+to 0.018 ns at the fast one.
+
+So the top needs room before its clock tree: port buffers placed with the
+I/O registers (buffer_ports ahead of fixing them), and sites for the tree
+and repairs (the top's logic stands at 90% of the room it is allowed).
+
 Unchecked
 ---------
 
