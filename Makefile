@@ -187,7 +187,7 @@ FRONT_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma
 # levels that have routed once and must route in CI
 CI_ROUTED_LEVELS := dgm_part
 
-ci: ci-front ci-flow ci-route ci-early ci-layout ci-floorplan
+ci: ci-front ci-flow ci-equiv ci-route ci-early ci-layout ci-floorplan
 
 ci-front:
 	signoff run signoff/dgm_part.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_part.front
@@ -195,6 +195,13 @@ ci-front:
 
 ci-flow: final-part views-part place-top
 	$(if $(filter dgm_top,$(CI_ROUTED_LEVELS)),$(MAKE) final-top,$(MAKE) final-top || echo "dgm_top has not routed yet: its flow goes as far as it goes")
+
+# each level's last netlist proved equal to its RTL, the top with the
+# partition as a box; both levels run, and an undecided result fails
+ci-equiv: ci-flow
+	@failed=""; \
+	for level in $(LEVELS); do python3 tools/equiv.py $$level --build $(BUILD) || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "ci-equiv: not proved:$$failed"; exit 1; fi
 
 # router markers and negative slack must stand in signoff/pending
 ci-route: ci-flow
