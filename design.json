@@ -85,15 +85,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=vectors",
-      "+test=smoke",
       "+test=workload",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets +seed=3",
+      "+test=reload",
       "+test=enable",
       "+test=bringup",
-      "+test=covariance",
-      "+test=reload",
       "+test=frozen",
-      "+test=mbist"
+      "+test=covariance",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",
