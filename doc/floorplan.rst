@@ -58,10 +58,13 @@ Top outline
 The four partitions stand in a row, u_part0 at the west, all in R0, with
 channels of 40 um between them and side margins of 108 um, so the die is
 4080.00 um wide. A south strip of 45.36 um holds the I/O registers and a north
-strip of 226.80 um holds the RLS engine, its seed table and trace (both MX
+strip of 264.60 um holds the RLS engine, its seed table and trace (both MX
 against the north edge, pins facing the logic), the bridge, config master,
-MBIST controllers and TAP. The die is 4080.00 um by 1674.54 um (2.44:1,
-6.83 mm2). A taller partition leaves no room for 2.5:1 under the 7 mm2 ceiling.
+MBIST controllers and TAP. The die is 4080.00 um by 1712.34 um (453 rows,
+2.38:1, 6.986 mm2). All the height that the 7 mm2 ceiling leaves above the
+partitions goes to the north strip, since a taller die could not reach 2.5:1
+anyway. The floorplan stage reports 87% utilization with the partitions
+counted whole.
 
 The south edge carries each partition's data pins, channel by channel in the
 order above from west to east, centred below the channel or margin west of
@@ -78,15 +81,23 @@ pin order, so the south pins, the registers and the partition's data pins on
 its west edge all run in the same order. build/dgm_top/io_registers.txt lists
 each pin's register and place.
 
-The top's own logic, about 620,000 um2 with the scan registers, needs about
-three quarters of the north strip. The placer runs at a density of 0.80, and
-the rest of the south strip and both side margins are placement blockages of
-20% density, so that only buffers and the I/O registers use them. At the
-first trial's density of 0.62 the placer spread the RLS engine over the whole
-die, with multiplier C in the south-west corner 1.4 mm from its operands.
-The two rows above each partition stay empty. They were kept out for an
-earlier grid whose straps stopped short of the partitions; the trunks now
-cross them, so they could hold cells.
+The top's own logic, about 620,000 um2 with the scan registers, is placed in
+the north strip and both side margins at a target density of 0.80. At 0.72
+the margins took 120,000 um2 of it, and its 640 nets to the north strip
+overflowed the margins' 108 um at global route; at 0.80 they take half of
+that. The south strip is a placement blockage of 20% density, except for
+the I/O blocks and 48 um beside each, which the tree of the I/O registers
+needs. The placement stage buffers the ports before its first global
+placement, and each I/O register keeps a gap of 2.88 um on its east side,
+where the placer puts its port buffer, so that the strip's few horizontal
+tracks are not spent between pin, buffer and register. After placement the
+cells take 68% of the north strip's room (its area less the SRAMs and their
+keep-outs), 19% to 25% of the side margins and 15% of the south strip. At
+the first trial's density of 0.62 the placer spread the RLS engine over the
+whole die, with multiplier C in the south-west corner 1.4 mm from its
+operands. The two rows above each partition stay empty. They were kept out
+for an earlier grid whose straps stopped short of the partitions; the trunks
+now cross them, so they could hold cells.
 
 Sample reset trunk
 ------------------
@@ -117,6 +128,38 @@ grows for the north strip. Each buffer takes only its own site out of the
 blockage under it, so no other cell can enter the channel. The trunk's nets
 are kept from repair. The remaining sinks of the reset stay on the repaired
 tree in the north strip.
+
+Sample clock trunk
+------------------
+
+The clk_sample pin is at the centre of the south edge, and the sample clock
+mux (u_clock_mux_sample) is fixed in the top row of the south strip, 12 um
+west of the pin and over the I/O block there. It clocks the I/O registers,
+whose tree stays in the south strip. A trunk of fixed sg13g2_buf_8 cells
+carries clk_sample from the pin up the central channel, 12 um east of the
+reset trunk, to a copy of the mux in the north strip, which takes tck and
+test_mode from the north edge:
+
+============================ ===================================================
+part                         place
+============================ ===================================================
+root                         top row of the south strip, 12 um east of the
+                             channel's centre
+channel                      five buffers at most 350 um apart, the last in the
+                             north strip three rows above the partitions
+mux copy                     beside the last buffer (clk_trunk_mux)
+============================ ===================================================
+
+The copy drives clk_sample_north, which carries every other sink of the
+clock: the north strip's registers, the SRAMs and the partitions' clock
+pins. The clock-tree stage builds a tree on each mux output. Because the
+north strip's tree starts behind the trunk, the I/O registers are clocked
+1.6 ns later than their own tree would, which the tree builder makes as
+skew. As with the reset trunk, each buffer takes only its own site out of
+the channel's blockage, and the trunk's nets are kept from repair. The mux
+copy stands at the trunk's top rather than at its root, because a tree
+built on one mux output would take the trunk for one more leaf of the I/O
+registers, 3.2 ns ahead of the north strip.
 
 Power grid
 ----------

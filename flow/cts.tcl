@@ -7,9 +7,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# a buffer at every switching port, as the sign-off asks
-buffer_ports -inputs -outputs
-detailed_placement
+# a buffer at every switching port, as the sign-off asks, unless placement
+# put them in already
+if {![info exists port_buffer_stage] || $port_buffer_stage ne "place"} {
+  buffer_ports -inputs -outputs
+  detailed_placement
+}
 
 # SRAMs clocked ahead of the registers that take their read data, which
 # also gives their inputs hold margin; the tree builds the latency as skew
@@ -24,6 +27,22 @@ foreach inst [$block getInsts] {
   }
 }
 set_clock_latency -$sram_clock_lead $sram_clock_pins
+
+# registers clocked later than their tree would, by name
+if {[info exists clock_pin_delays]} {
+  foreach {pattern delay} $clock_pin_delays {
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [sta::db_to_sta_pin [$inst findITerm CLK]]
+      }
+    }
+    if {[llength $pins]} {
+      set_clock_latency $delay $pins
+    }
+    puts "$pattern: [llength $pins] registers clocked $delay ns late"
+  }
+}
 
 # Behind a clock mux each output gets a tree of its own, and the port a
 # tree for the registers that it clocks directly; without muxes the trees
@@ -40,6 +59,9 @@ foreach clock [all_clocks] {
     set direct 0
     foreach iterm [$net getITerms] {
       set master_name [[[$iterm getInst] getMaster] getName]
+      if {[info exists clock_trunk_pattern] && [string match $clock_trunk_pattern [[$iterm getInst] getName]]} {
+        continue
+      }
       if {[string match sg13g2_mux2_* $master_name]} {
         lappend tree_nets [[[[$iterm getInst] findITerm X] getNet] getName]
         set muxed 1
@@ -52,7 +74,17 @@ foreach clock [all_clocks] {
     }
   }
 }
-set tree_nets [lsort -unique $tree_nets]
+# the far ends of clock trunks that placement built
+set trunk_ends {}
+if {[info exists clock_trunk_nets]} {
+  foreach name $clock_trunk_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend trunk_ends $name
+      set muxed 1
+    }
+  }
+}
+set tree_nets [concat $trunk_ends [lsort -unique $tree_nets]]
 set tree_options {}
 if {$muxed} {
   set tree_options [list -clk_nets $tree_nets]

@@ -16,7 +16,8 @@ set partition_count 4
 set channel_width 40.0
 set side_margin 108.0
 set south_strip 45.36
-set north_strip 226.8
+# all the height that the area ceiling leaves goes to the north strip
+set north_strip 264.6
 set target_utilization 62
 
 # macros
@@ -63,15 +64,64 @@ set tie_high_cell sg13g2_tiehi
 set sync_first_stage_pattern {*stage1*}
 
 # placement
-# The top's own logic fills about three quarters of the north strip, the
-# only room it has: the south strip and side margins are held to a fifth.
+# The top's own logic takes the north strip and the side margins. At a
+# density of 0.72 the margins took 120,000 um2 of it, whose 640 nets to the
+# north strip overflowed the margins' width; a higher density keeps more of
+# it in the strip. The south strip is held to a fifth, but for the i/o
+# blocks and room beside them for their clock tree. Every i/o register has a
+# gap beside it where its port buffer is placed, so that the strip's few
+# horizontal tracks are not spent on the way from pin to buffer to register.
 set place_density 0.80
 set strip_density 20
+set port_buffer_gap 2.88
+set port_buffer_room 48.0
+set port_buffer_stage place
 set setup_target_ns -0.33
 # sample reset trunk to the i/o registers: fixed buffers at this spacing
 set reset_trunk_cell sg13g2_buf_8
 set reset_trunk_step 350.0
 set reset_leaf_gap 8.0
+# sample clock: its mux beside the pin, and a trunk of fixed buffers up the
+# central channel beside the reset trunk to a copy of the mux in the north
+# strip
+set sample_clock_mux {u_clock_mux_sample*}
+set clock_trunk_cell sg13g2_buf_8
+set clock_trunk_offset 12.0
+set clock_trunk_nets {clk_sample_north}
+set clock_trunk_pattern clk_trunk_*
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set sram_clock_lead 0.5
+# The i/o registers' tree starts at the mux while the north strip's is
+# behind the trunk, so they are clocked later than their own tree would,
+# built as skew (a quarter of the period at most).
+set clock_pin_delays {
+  gen_io*u_io_regs* 1.6
+}
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
+
+# routing
+# TopMetal1 carries signals at the top, and global route keeps the kit's
+# small adjustment on every layer: the strips have too few tracks for the
+# partition's reserve on Metal2 and Metal3.
+set route_layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+set route_congestion_iterations 50
+set route_slack_floor -0.15
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# eco
+set eco_hold_margin 0.05
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # drop analysis
 set peak_activity 0.25

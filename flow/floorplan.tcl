@@ -370,7 +370,8 @@ if {$level eq "dgm_top"} {
     foreach name [lindex $partition_pins $p] {
       lappend registers [list $name [port_register $name]]
     }
-    set column_width [tcl::mathfunc::max {*}[lmap item $registers {um [[[lindex $item 1] getMaster] getWidth]}]]
+    # each register keeps a gap on its east side for its port buffer
+    set column_width [expr {[tcl::mathfunc::max {*}[lmap item $registers {um [[[lindex $item 1] getMaster] getWidth]}]] + $port_buffer_gap}]
     set columns [expr {int(ceil([llength $registers] / double($io_rows)))}]
     set gap [expr {$p == 0 ? $side_margin : $channel_width}]
     set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
@@ -391,22 +392,19 @@ if {$level eq "dgm_top"} {
   close $io_file
   puts "i/o registers: $partition_count groups of [llength $registers] in $io_rows rows of the south strip"
 
-  # The top's own logic belongs in the north strip. The south strip and the
-  # side margins are held to a low density, so that the placer cannot spread
-  # it there and only buffers and the i/o registers use them.
-  set north_y [expr {$south_strip + $part_h + $partition_halo}]
+  # The top's own logic belongs in the north strip and the side margins.
+  # The south strip is held to a low density, so that only buffers and the
+  # i/o registers use it, but for some room beside each i/o block.
   set strip_top [expr {$south_strip - $partition_halo}]
   set x 0.0
   foreach io_block [concat $io_blocks [list [list $die_width $die_width]]] {
     lassign $io_block x0 x1
+    set x0 [expr {max(0.0, $x0 - $port_buffer_room)}]
     if {$x0 - $x > 1.0} {
       create_blockage -region [list $x 0 $x0 $strip_top] -max_density $strip_density
     }
-    set x $x1
+    set x [expr {min($die_width, $x1 + $port_buffer_room)}]
   }
-  create_blockage -region [list 0 $strip_top [expr {$side_margin - $partition_halo}] $north_y] \
-    -max_density $strip_density
-  create_blockage -region [list [expr {$die_width - $side_margin + $partition_halo}] $strip_top $die_width $north_y] -max_density $strip_density
 }
 
 # trial placement to count the nets across the narrowest column

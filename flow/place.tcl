@@ -10,12 +10,20 @@ foreach {layer adjustment} $layer_adjustments {
 # synthesis buffered without places; the repairs below buffer by placement
 remove_buffers
 
+# where the i/o registers are fixed, the port buffers are placed with them
+if {[info exists port_buffer_stage] && $port_buffer_stage eq "place"} {
+  buffer_ports -inputs -outputs
+}
+
 # The sample reset reaches the i/o registers in the south strip through a
 # trunk of fixed buffers: down the central channel, which holds no other
 # cells, then along the south strip to each register block. Repair leaves
 # the trunk alone.
-proc trunk_buffer {name x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::reset_trunk_cell] $name]
+proc trunk_buffer {name x y {master_name ""}} {
+  if {$master_name eq ""} {
+    set master_name $::reset_trunk_cell
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
   set width [um [[$inst getMaster] getWidth]]
   set x [expr {round(($x - $width / 2.0) / $::site_width) * $::site_width}]
   set row [expr {int(floor($y / $::row_height))}]
@@ -170,6 +178,66 @@ if {$level eq "dgm_top"} {
     [$top findITerm A] connect $reset_net
   }
   set_dont_touch [lsort -unique $trunk_nets]
+
+  # The sample clock mux stands beside the clk_sample pin, in the row over
+  # the i/o block there, and clocks the i/o registers. A trunk carries the
+  # clock from the pin up the central channel, beside the reset trunk, to a
+  # copy of the mux in the north strip, which drives the rest of the clock.
+  # tck and test_mode reach the copy from the north edge.
+  set mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $sample_clock_mux] 0]
+  set mux [$block findInst $mux]
+  set clock_row [expr {int(floor($south_strip / $row_height + 1e-6)) - 1}]
+  set clock_south_y [expr {($clock_row + 0.5) * $row_height}]
+  set clock_port [$block findBTerm clk_sample]
+  set pin_x [um [lindex [$clock_port getFirstPinLocation] 1]]
+  set mux_x [expr {round(($pin_x - $clock_trunk_offset - [um [[$mux getMaster] getWidth]] / 2.0) / $site_width) * $site_width}]
+  $mux setOrient [expr {$clock_row % 2 ? "MX" : "R0"}]
+  $mux setLocation [dbu $mux_x] [dbu [expr {$clock_row * $row_height}]]
+  $mux setPlacementStatus FIRM
+  clear_site $mux
+  set south_net [[$mux findITerm X] getNet]
+  set north_loads {}
+  foreach iterm [$south_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![$inst isFixed] || [um [lindex [$inst getLocation] 1]] >= $south_strip - $partition_halo} {
+      lappend north_loads $iterm
+    }
+  }
+
+  set clock_x [expr {$channel_x + $clock_trunk_offset}]
+  set root [trunk_buffer clk_trunk_0 $clock_x $clock_south_y $clock_trunk_cell]
+  [$root findITerm A] connect [$clock_port getNet]
+  set previous $root
+  set clock_nets {}
+  set steps [expr {int(ceil(($north_y - $clock_south_y) / $reset_trunk_step))}]
+  for {set k 1} {$k <= $steps} {incr k} {
+    set y [expr {$clock_south_y + $k * ($north_y - $clock_south_y) / $steps}]
+    set buffer [trunk_buffer clk_trunk_$k $clock_x $y $clock_trunk_cell]
+    lappend clock_nets [drive_with $previous clk_trunk_net_$k [list [$buffer findITerm A]]]
+    set previous $buffer
+  }
+
+  set mux_copy [odb::dbInst_create $block [$mux getMaster] clk_trunk_mux]
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net ne "NULL" && [$iterm isInputSignal] && $pin ne "A0"} {
+      [$mux_copy findITerm $pin] connect $net
+    }
+  }
+  set top_box [$previous getBBox]
+  $mux_copy setOrient [$previous getOrient]
+  $mux_copy setLocation [$top_box xMax] [$top_box yMin]
+  $mux_copy setPlacementStatus FIRM
+  clear_site $mux_copy
+  lappend clock_nets [drive_with $previous clk_trunk_net_[expr {$steps + 1}] [list [$mux_copy findITerm A0]]]
+  drive_with $mux_copy [lindex $clock_trunk_nets 0] $north_loads
+  set_dont_touch $clock_nets
+  puts [format "sample clock: mux at (%.2f, %.2f), %d loads in the south strip, %d through a trunk of %d buffers" \
+    $mux_x [expr {$clock_row * $row_height}] [expr {[llength [$south_net getITerms]] - 1}] [llength $north_loads] [expr {$steps + 1}]]
 }
 
 # first placement, for the chain order

@@ -254,20 +254,30 @@ def main():
         widths = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
         checker.check("channel widths", all(0 <= w <= 40.0 for w in widths),
                       " ".join("%.2f" % w for w in widths) + " um (at most 40)")
-        # the channels hold no cell but the reset trunk's
+        # the channels hold no cell but the reset and clock trunks'
         in_channels = []
-        trunk = [name for name in components if name.startswith("reset_trunk_")]
+        trunk_prefixes = ("reset_trunk_", "clk_trunk_")
+        trunk = [name for name in components if name.startswith(trunk_prefixes)]
+        clock_trunk = [name for name in trunk if name.startswith("clk_trunk_")]
+        clock_in_channel = set()
         for name, component in components.items():
             if component in [c for _, c in partitions] or component[0] not in sizes:
                 continue
             cx0, cy0, cx1, cy1 = box(component, sizes)
             for left, right in zip(boxes, boxes[1:]):
                 if cx0 < right[0] and cx1 > left[2] and cy0 < left[3] and cy1 > left[1]:
-                    if not name.startswith("reset_trunk_"):
+                    if not name.startswith(trunk_prefixes):
                         in_channels.append(name)
-        checker.check("channels", trunk and not in_channels,
-                      "%d reset trunk cells, %d other cells in the channels%s" % (
-                          len(trunk), len(in_channels), (": " + in_channels[0]) if in_channels else ""))
+                    elif name in clock_trunk:
+                        clock_in_channel.add(name)
+        # the clock trunk's root and last buffer stand in the strips, its mux copy beside the last
+        clock_buffers = [name for name in clock_trunk if re.match(r"clk_trunk_\d+$", name)]
+        checker.check("clock trunk", len(clock_buffers) >= 3 and len(clock_in_channel) == len(clock_buffers) - 2,
+                      "%d of %d clock trunk buffers in a channel" % (len(clock_in_channel), len(clock_buffers)))
+        checker.check("channels", trunk and clock_trunk and not in_channels,
+                      "%d reset and %d clock trunk cells, %d other cells in the channels%s" % (
+                          len(trunk) - len(clock_trunk), len(clock_trunk), len(in_channels),
+                          (": " + in_channels[0]) if in_channels else ""))
         density, x, y = supply_density(def_path, "TopMetal2", 200, 100)
         checker.check("TopMetal2 density", density <= 0.70,
                       "%.1f%% in the densest 200 um window, at (%d, %d) (at most 70)" % (100 * density, x, y))
