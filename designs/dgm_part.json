@@ -64,15 +64,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=vectors",
-      "+test=smoke",
       "+test=workload",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets +seed=3",
+      "+test=reload",
       "+test=enable",
       "+test=bringup",
-      "+test=covariance",
-      "+test=reload",
       "+test=frozen",
-      "+test=mbist"
+      "+test=covariance",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1743,6 +1743,7 @@ module dgm_tb;
 
   task automatic run_registers();
     logic [31:0] word;
+    watchdog_us = 900.0;
     reset_all();
     // reset values
     ahb_expect(TOP_ID, {16'h4447, 8'h01, 8'(N)});
@@ -1811,9 +1812,96 @@ module dgm_tb;
     ahb_expect_error(1'b0, 16'h6000);
     ahb_expect_error(1'b1, 16'h7FFC);
     ahb_expect(TOP_CTRL, 32'h0000_0080);
+    coef_write_at_test_end();
   endtask
 
-  // resets alone in mid-traffic and during a bridge transfer, each followed by an access
+  // A coefficient row write that meets the end of a memory test. Both channels of u_part0
+  // get a new phase during the test, so their loads are pending when bist_hold falls and
+  // hold the table port for the first two cycles after it. The write's start is searched
+  // for the point at which it stops being dropped, and the cycles around it are tried.
+  // The loaded rows must keep the test's background whatever the write's outcome.
+  int fabric_cycles = 0;
+
+  always @(posedge clk_fabric)
+    fabric_cycles <= fabric_cycles + 1;
+
+  task automatic coef_write_at_test_end();
+    int early;
+    int late;
+    int middle;
+    bit written;
+    bit dropped_seen;
+    bit written_seen;
+    tap_reset();
+    early = 1600;
+    late = 1900;
+    dropped_seen = 1'b0;
+    written_seen = 1'b0;
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      coef_write_attempt(middle, written);
+      if (written) begin
+        late = middle;
+        written_seen = 1'b1;
+      end else begin
+        early = middle;
+        dropped_seen = 1'b1;
+      end
+    end
+    for (int start = late - 3; start <= late + 2; start++)
+      coef_write_attempt(start, written);
+    if (!dropped_seen || !written_seen)
+      fail("the coefficient write sweep did not meet the end of the memory test");
+  endtask
+
+  // one memory test of u_part0 with a write of row 20 whose address phase starts start_cycle
+  // fabric cycles after the test is started; returns whether the row was written
+  task automatic coef_write_attempt(input int start_cycle, output bit written);
+    localparam int ROW = 20;
+    localparam int LOADED0 = 5;
+    localparam int LOADED1 = 6;
+    logic [47:0] value;
+    logic [10:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] data;
+    bit error;
+    int origin;
+    value = 48'h123_456_789_ABC;
+    tap_mbist(11'h003, status);
+    origin = fabric_cycles;
+    ahb_write(part_base(0) + 16'h0800 + 16'(8 * ROW), value[31:0]);
+    reg_delay_phase(0, 3, LOADED0);
+    if (CHANNELS > 1)
+      reg_delay_phase(1, 3, LOADED1);
+    while (fabric_cycles < origin + start_cycle)
+      @(posedge clk_fabric);
+    ahb_transfer(1'b1, part_base(0) + 16'h0804 + 16'(8 * ROW), {16'd0, value[47:32]}, data, error,
+                 3'd2, 1'b1);
+    if (error)
+      fail("coefficient row write at the end of a memory test ended with ERROR");
+    while (fabric_cycles < origin + 2000)
+      @(posedge clk_fabric);
+    tap_mbist(11'h000, status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1)
+      fail($sformatf("memory test of u_part0 not over after 20 us (status %b)", status));
+    ahb_read(part_base(0) + 16'h0800 + 16'(8 * ROW), low);
+    ahb_read(part_base(0) + 16'h0804 + 16'(8 * ROW), high);
+    written = ({high[15:0], low} == value);
+    if (!written && {high, low} != 64'd0)
+      fail($sformatf("coefficient row %0d reads %04h%08h after a write at cycle %0d of a memory test",
+                     ROW, high, low, start_cycle));
+    for (int row = LOADED0; row <= LOADED1; row++) begin
+      ahb_read(part_base(0) + 16'h0800 + 16'(8 * row), low);
+      ahb_read(part_base(0) + 16'h0804 + 16'(8 * row), high);
+      if ({high, low} != 64'd0)
+        fail($sformatf("coefficient row %0d, loaded at the end of a memory test, reads %04h%08h after a write of row %0d at cycle %0d",
+                       row, high, low, ROW, start_cycle));
+    end
+  endtask
+
+  // resets alone in mid-traffic and during a bridge transfer, each followed by an access in
+  // the first cycle that the reset rules allow
   task automatic run_resets();
     logic [31:0] word;
     logic [31:0] data;
@@ -1842,29 +1930,32 @@ module dgm_tb;
       rst_sample_n = 1'b1;
       if (!error)
         fail($sformatf("a read while the sample domain was in reset (offset %0d) did not end with ERROR", k));
+      // the address phase starts 8 fabric cycles after the release
       repeat (8) @(posedge clk_fabric);
-      ahb_expect(TOP_STATUS, 32'h0000_0001, 32'h0000_0001);
+      ahb_transfer(1'b0, TOP_STATUS, 32'd0, word, error, 3'd2, 1'b1);
+      if (error || word[0] !== 1'b1)
+        fail($sformatf("STATUS read 8 cycles after a sample reset (offset %0d) gave %08h, ERROR %0d", k,
+                       word, error));
       ahb_expect(chan_reg(0, CH_CTRL), 32'd0);
       ahb_expect(TOP_ID, {16'h4447, 8'h01, 8'(N)});
-      // fabric reset at its minimum length during a transfer, then a read on the first cycle
+      // fabric reset at its minimum length during a transfer; the master is reset with the
+      // slave, so the transfer is abandoned when the reset asserts
       fork
-        begin
-          ahb_transfer(1'b1, chan_reg(1 % N, CH_XFADE), 32'h0000_0100 + 32'(k), data, error);
-        end
-        begin
-          repeat (offset_cycles + 1) @(posedge clk_fabric);
-          #1;
-          rst_fabric_n = 1'b0;
-          ahb_idle();
-          #20;
-          rst_fabric_n = 1'b1;
-        end
-      join_any
+        ahb_transfer(1'b1, chan_reg(1 % N, CH_XFADE), 32'h0000_0100 + 32'(k), data, error);
+      join_none
+      repeat (offset_cycles + 1) @(posedge clk_fabric);
+      #1;
       disable fork;
+      rst_fabric_n = 1'b0;
       ahb_idle();
+      #20;
+      rst_fabric_n = 1'b1;
+      // the address phase starts on the second rising edge after the release
       repeat (2) @(posedge clk_fabric);
-      ahb_read(chan_reg(1 % N, CH_XFADE), word);
-      if (word != 32'd0 && word != 32'h0000_0100 + 32'(k))
+      ahb_transfer(1'b0, chan_reg(1 % N, CH_XFADE), 32'd0, word, error, 3'd2, 1'b1);
+      if (error)
+        fail($sformatf("XFADE read on the first cycle after a fabric reset (offset %0d) ended with ERROR", k));
+      else if (word != 32'd0 && word != 32'h0000_0100 + 32'(k))
         fail($sformatf("XFADE reads %08h after a cut write of %08h", word, 32'h0000_0100 + 32'(k)));
       // TAP reset leaves the datapath and the bus alone
       trst_n = 1'b0;
@@ -1872,6 +1963,67 @@ module dgm_tb;
       trst_n = 1'b1;
     end
     tap_check_basic();
+    for (int k = 0; k < 4; k++)
+      both_resets(k);
+    datapath_after_reset();
+  endtask
+
+  // both resets at their minimum length, then a write on the first cycle that the fabric reset
+  // allows: it ends with ERROR and no effect while the sample domain is still in reset,
+  // otherwise it takes effect
+  task automatic both_resets(input int phase_ns);
+    logic [31:0] word;
+    logic [31:0] data;
+    bit error;
+    @(posedge clk_fabric);
+    #(1 + 2 * phase_ns);
+    for (int c = 0; c < N; c++)
+      mark_unknown(c, cyc, 32'h7FFF_FFFF);
+    rst_sample_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    ahb_idle();
+    #20;
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+    ahb_transfer(1'b1, chan_reg(0, CH_XFADE), 32'h0000_0200 + 32'(phase_ns), data, error, 3'd2, 1'b1);
+    repeat (8) @(posedge clk_fabric);
+    ahb_read(chan_reg(0, CH_XFADE), word);
+    if (error && word != 32'd0)
+      fail($sformatf("a write that ended with ERROR after both resets took effect (XFADE %08h)", word));
+    if (!error && word != 32'h0000_0200 + 32'(phase_ns))
+      fail($sformatf("a write after both resets ended without ERROR, XFADE reads %08h", word));
+    ahb_expect(TOP_STATUS, 32'h0000_0003, 32'h0000_0003);
+    ahb_expect(TOP_ID, {16'h4447, 8'h01, 8'(N)});
+  endtask
+
+  // the datapath after the last sample reset: every channel from its reset state to random
+  // samples through the LG path. Local channel 0 runs at delay 9, so tap x1 is delay-line
+  // entry 10. The row's tap 1 magnitude, 390 (0x186), gives the radix-4 digit 011 (+2) at
+  // multiplier bits 3:1 and 9:7.
+  task automatic datapath_after_reset();
+    logic [47:0] row;
+    row = {12'd100, 12'd200, 12'd390, 12'd300};
+    for (int c = 0; c < N; c++) begin
+      cfg_now[c] = '{0, 0, 48'd0, 0, 0, 0, 0, 0};
+      cfg_old[c] = cfg_now[c];
+      change_until[c] = -1;
+      chan_phase[c] = 0;
+      unknown_until[c] = cyc;
+      gen_mode[c] = GEN_RANDOM;
+    end
+    for (int p = 0; p < 4; p++) begin
+      bias_step[p] = 0;
+      coef_table[p][12] = row;
+    end
+    reg_coef_row(-1, 12, row);
+    wait_sample(60);
+    for (int c = 0; c < N; c++) begin
+      set_delay_phase(c, (local_of(c) == 0) ? 9 : 4, 12);
+      set_window(c, 100, 300, 512);
+      set_enable(c, 1'b1);
+    end
+    wait_sample(400);
   endtask
 
   // run selection
