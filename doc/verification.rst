@@ -59,15 +59,22 @@ workload     all channels in overlap, engine updating every slot     throughput,
 registers    reset values, read and write of every register, unused  R8
              bits, seed rows, coefficient holding register, gain
              entries, broadcast, tables_invalid clear, address-map
-             ERRORs
+             ERRORs, a coefficient row write swept across the end
+             of a memory test of u_part0 while both channels' loads
+             are pending
 mbist        IDCODE, IR capture, BYPASS, an unassigned code; March   R1
              C- on all controllers from the TAP in mid-traffic,
              status, tables_invalid, engine halted while invalid,
              seed row zero, reload and recovery checked on the trace
 resets       sample reset at its minimum length cutting a transfer   R2, R17
              at offsets 0 to 11, a read during the reset (ERROR),
-             tables_invalid after it, fabric reset cutting a write,
-             TAP reset, then accesses
+             a STATUS read whose address phase starts exactly 8
+             cycles after the release, fabric reset cutting a
+             write and a read on the first cycle after it, TAP
+             reset, both resets together at four release phases
+             with a write on the first cycle (ERROR and no effect,
+             or effect), then every channel from reset through
+             random samples against the model
 reload       bias step change and row rewrite with the estimator     R3, R14, R15
              converged, two reloads back to back, sixteen reloads
              without pairs (tag wrap), bias step writes at every
@@ -92,14 +99,57 @@ vectors      the bench's arithmetic against the reference models'
 Results
 -------
 
-On the RTL as it stood when the bench was written, every run passed except
-resets. There a read during a sample reset at a transfer offset of one or
-more fabric cycles ended without ERROR, and the following reads of STATUS and
-ID returned 0. The workload gave 1,200 merged samples per microsecond at
-6.666 ns and a latency of 14 cycles on every channel. All runs together took
-about 6 seconds. An off-by-one planted in the crossfade weight of a scratch
-copy of the RTL made bringup and workload fail on the first samples inside the
-overlap window.
+Every run passes on the RTL. The resets run used to fail from offset 1 on
+because of the bench itself. Its fabric-reset step ran the cut transfer and the
+reset pulse in one fork and ended it with the first branch to finish. During a
+fabric reset the slave drives ahb_hreadyout = 1, so the cut transfer ended
+inside the 20 ns pulse, and the branch that was to release rst_fabric_n was
+disabled. The fabric domain stayed in reset, every later transfer got a
+zero-wait OKAY with ahb_hrdata = 0, and so the read during the next sample
+reset gave no ERROR and STATUS and ID read 0. The pulse is now driven by the
+main thread, and the transfer is abandoned when the reset asserts, as it is on
+a bus whose master shares HRESETn. The RTL follows the reset rules of the Top
+registers and AHB port document in every step of the run.
+
+The workload gave 1,200 merged samples per microsecond at 6.666 ns and a
+latency of 14 cycles on every channel. All runs together took about 8 seconds.
+An off-by-one planted in the crossfade weight of a scratch copy of the RTL made
+bringup and workload fail on the first samples inside the overlap window.
+
+Mutants
+~~~~~~~
+
+The datapath step at the end of the resets run runs local channel 0 of every
+partition at delay 9 with random LG samples, so delay-line entry 10 feeds tap x1
+with bit 11 set about half the time. Every channel uses a coefficient row whose
+tap 1 magnitude, 390, gives the radix-4 digit 011 at multiplier bits 3:1 and
+9:7. Bit 11 of entry 10 stuck at 0, the digit 011 at bits 3:1 lost, and the
+digit at bits 9:7 decoded against 001 instead of 011, all in a scratch copy of
+the RTL, each made the run fail on the first checked samples.
+
+The registers run ends with a search for the start cycle at which a write of
+coefficient row 20 stops being dropped by a memory test of u_part0, and tries
+the cycles around it. Both channels get a new phase during the test, so their
+loads hold the table port for the first two cycles after bist_hold falls. The
+loaded rows must read as the test's background afterwards. Granting the
+register port while a load is pending writes the row into a loaded row, and
+made the run fail in a scratch copy.
+
+These changes cannot be seen at the top's pins:
+
+- the channel clock gate held open (test_enable at 1) loads the gated data
+  registers only in cycles with enable = 0, and every valid output after an
+  enable comes from new samples, while mrg_data is not specified with mrg_valid
+  at 0,
+- pair_offset loading every cycle, because the RLS engine registers it only in
+  the cycle in which pair_ack is 1,
+- cmd_addr of the partition's command register loading every cycle, and
+  gain_req repeating after its grant, because the config master changes
+  cfg_addr only at the start of its next transfer, long after the partition
+  has answered, and the repeated reads end after the command,
+- the first stage of the partition's reset synchronizer stuck at 1, which
+  releases the partition one sample cycle early, at a time when no config
+  request, pair request or enabled sample can reach it.
 
 Not checked
 -----------
@@ -110,3 +160,47 @@ the top and are left to the unit benches. The window check accepts any pairs
 the bench saw, so it does not prove that the switch sample wrote no pair. A
 random start state of the design's registers is left to gate-level
 simulation; the resets run varies only the traffic and the timing.
+
+Second testbench
+----------------
+
+dgm_extra_tb is a second testbench of dgm_top, run by the sign-off next to the
+main one for coverage and mutants. It drives the same AHB-Lite and TAP
+sequences and has four runs of 13 to 70 us of simulated time each.
+
+============ ================================================================
+run          checks
+============ ================================================================
+datapath     every channel at delay 0 with coefficient row 0 set to tap 0 at
+             1.0, random HG over the overlap window, and about 8 % of HG and
+             12 % of LG samples invalid; mrg_valid in every cycle and mrg_data of
+             every valid sample against the formulas of the datapath
+             document, for 26 xf_scale values from 1 to 0xFFFF with the window
+             sized to the slope; the WINDOW pair count while the channels are
+             disabled (0), early after the enable (within 48 of the pairs the
+             bench counts) and twice after more than 256 pairs (256)
+tap          IDCODE and BYPASS scans that leave Shift-DR after various bits and
+             return through Exit1-DR, Pause-DR and Exit2-DR
+seed         trace writes, which end without effect, between seed-table
+             accesses; a memory test of the RLS controller alone with seed
+             and trace accesses answered with 0 while it runs, then a test of
+             every controller, each checked for busy, done and fail from the
+             TAP and in STATUS
+writeback    240 register reads and writes of gain-table rows 5, 9 and 13 in
+             u_part3, each to another row than the one before, while the RLS
+             engine runs with write-backs enabled, so that some meet a
+             wb_valid cycle; every read returns the value last written
+============ ================================================================
+
+The merged data check uses the tap 0 sample as the aligned LG value, so it
+holds only for that coefficient row, and it assumes the 14-cycle latency from
+the ADC pins to mrg_data.
+
+Changes that the second testbench does not reach:
+
+- fail flags of one memory test left set into the next (bist_clear never
+  raised), because a test of working memory never fails and the design has
+  no pin that injects a fault,
+- the channel clock gate held open, because the gated data registers then
+  also load during a disable, but every valid output after an enable comes
+  from new samples, and mrg_data is not specified while mrg_valid is 0.

@@ -132,3 +132,8 @@ reason = "scan path from a lockup latch: it carries data only in shift, where ev
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another or leaves a partition"
+
+[[extra_bench]]
+top = "dgm_extra_tb"
+files = ["tb/dgm_extra_tb.sv"]
+plusargs = ["+test=datapath", "+test=tap", "+test=seed", "+test=writeback"]
