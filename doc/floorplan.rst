@@ -58,8 +58,9 @@ Top outline
 The four partitions stand in a row, u_part0 at the west, all in R0, with
 channels of 40 um between them and side margins of 108 um, so the die is
 4080.00 um wide. A south strip of 45.36 um holds the I/O registers and a north
-strip of 264.60 um holds the RLS engine, its seed table and trace (both MX
-against the north edge, pins facing the logic), the bridge, config master,
+strip of 264.60 um holds the RLS engine, its seed table and trace (both R0
+against the north edge, pins facing the logic, centred at a quarter and three
+quarters of the die width, see runs/013), the bridge, config master,
 MBIST controllers and TAP. The die is 4080.00 um by 1712.34 um (453 rows,
 2.38:1, 6.986 mm2). All the height that the 7 mm2 ceiling leaves above the
 partitions goes to the north strip, since a taller die could not reach 2.5:1

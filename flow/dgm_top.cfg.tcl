@@ -23,6 +23,9 @@ set target_utilization 62
 # macros
 set seed_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set trace_master RM_IHPSG13_1P_256x64_c2_bm_bist
+# the tables' centres on the north edge, as fractions of the die width
+set trace_centre 0.25
+set seed_centre 0.75
 set partition_pattern {u_part*}
 set pin_gap 7.56
 set dout_rows 2
@@ -67,11 +70,13 @@ set sync_first_stage_pattern {*stage1*}
 # The top's own logic takes the north strip and the side margins. At a
 # density of 0.72 the margins took 120,000 um2 of it, whose 640 nets to the
 # north strip overflowed the margins' width; a higher density keeps more of
-# it in the strip. The south strip is held to a fifth, but for the i/o
-# blocks and room beside them for their clock tree. Every i/o register has a
+# it in the strip; with the tables a quarter of the die from each end, 0.85
+# left 29 gcell edges short at global route against 622 at 0.80, and 0.88
+# crowded the west margin again (1,039). The south strip is held to a fifth,
+# but for the i/o blocks and room beside them for their clock tree. Every i/o register has a
 # gap beside it where its port buffer is placed, so that the strip's few
 # horizontal tracks are not spent on the way from pin to buffer to register.
-set place_density 0.80
+set place_density 0.85
 set strip_density 20
 set port_buffer_gap 2.88
 set port_buffer_room 48.0

@@ -292,15 +292,23 @@ if {$level eq "dgm_top"} {
       [expr {[snap_up [expr {$top_y + $partition_halo}] $row_height] + 2 * $row_height}]
   }
 
-  # seed table and trace at the north edge, pins down to the RLS logic
+  # seed table and trace at the north edge, pins down to the RLS logic: the
+  # SRAMs' pins lie on the south edge of their outline, so they stand
+  # unmirrored (mirrored, the pins would face the die edge and every net
+  # would climb over the array, where only Metal5 and TopMetal1 are free)
   set trace [lindex [insts_of_master $trace_master] 0]
   set seed [lindex [insts_of_master $seed_master] 0]
   lassign [macro_size $trace] trace_w trace_h
   lassign [macro_size $seed] seed_w seed_h
-  set trace_x [snap_down [expr {$die_width / 2.0 - $trace_w - 20.0}] $site_width]
-  set seed_x [snap_up [expr {$die_width / 2.0 + 20.0}] $site_width]
-  place_fixed_macro $trace $trace_x [expr {$die_height - $trace_h}] MX
-  place_fixed_macro $seed $seed_x [expr {$die_height - $seed_h}] MX
+  # The tables stand apart, centred at the fractions of the die width that
+  # the settings give, so that the middle of the strip, which most of its
+  # nets cross, keeps Metal3 over its whole height (the tables bar Metal2
+  # to Metal4), and the logic at the tables' pins stays clear of the side
+  # margins.
+  set trace_x [snap_down [expr {$die_width * $trace_centre - $trace_w / 2.0}] $site_width]
+  set seed_x [snap_down [expr {$die_width * $seed_centre - $seed_w / 2.0}] $site_width]
+  place_fixed_macro $trace $trace_x [expr {$die_height - $trace_h}] R0
+  place_fixed_macro $seed $seed_x [expr {$die_height - $seed_h}] R0
   cut_rows -halo_width_x $macro_halo -halo_width_y 0.5
   foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
     set edge_y [expr {$die_height - $h}]
@@ -344,19 +352,19 @@ if {$level eq "dgm_top"} {
   place_pin -pin_name clk_sample -layer $data_pin_layer \
     -location [list [snap_down [expr {$die_width / 2.0}] 0.48] 0] -force_to_die_boundary
 
-  # north edge: the bus port just east of the seed table and the tap just
-  # west of the trace, so that their logic gathers behind them between the
-  # tables; the other pins take the rest of the edge
+  # north edge: the bus port just west of the seed table and the tap just
+  # east of the trace, so that their logic gathers between the tables; the
+  # other pins take the rest of the edge
   set north_pitch 0.96
-  set x [snap_up [expr {$seed_x + $seed_w + $macro_halo + 20.0}] 0.48]
+  set x [snap_down [expr {$seed_x - $macro_halo - 20.0}] 0.48]
   foreach port [lsort -dictionary [lmap port [get_ports {ahb_* clk_fabric rst_fabric_n}] {get_name $port}]] {
     place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x + $north_pitch}]
+    set x [expr {$x - $north_pitch}]
   }
-  set x [snap_down [expr {$trace_x - $macro_halo - 20.0}] 0.48]
+  set x [snap_up [expr {$trace_x + $trace_w + $macro_halo + 20.0}] 0.48]
   foreach port [lsort -dictionary [lmap port [get_ports {tap_* tck trst_n}] {get_name $port}]] {
     place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x - $north_pitch}]
+    set x [expr {$x + $north_pitch}]
   }
   place_pins -hor_layers Metal3 -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude bottom:*

@@ -285,8 +285,8 @@ def main():
             for name, component in by_master.get(master, []):
                 x0, y0, x1, y1 = box(component, sizes)
                 actual = orient_name.get(component[3], component[3])
-                checker.check("macro " + name[:24], actual == "MX" and abs(y1 - die[3]) < 0.5,
-                              "%s at (%.2f, %.2f), MX at the north edge expected" % (actual, x0, y0))
+                checker.check("macro " + name[:24], actual == "R0" and abs(y1 - die[3]) < 0.5,
+                              "%s at (%.2f, %.2f), R0 at the north edge, pins facing the logic, expected" % (actual, x0, y0))
 
     # keep-outs: the routing gap at every macro pin edge holds no cell
     gap = float(settings["pin_gap"])
