@@ -1,0 +1,152 @@
+Runs
+====
+
+One row per run that decided something, with its record in this folder.
+Slack is at the slow corner for setup and the worse of the slow and fast
+corners for hold, in ns; a dot means the stage did not give the figure.
+Area is the cell area without fill. runs/signoff.csv holds the figures of the
+last recorded sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - 001 first synthesis
+     - both
+     - synthesis
+     - -0.47 / -1.50 (ideal clocks)
+     - .
+     - .
+     - .
+     - .
+     - 751,838 (dgm_part)
+     - 282d222
+   * - 002 partition grid
+     - dgm_part
+     - placement
+     - +0.57
+     - 0
+     - .
+     - .
+     - .
+     - .
+     - 706bc39
+   * - 003 partition route
+     - dgm_part
+     - GDS
+     - +0.942
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 495,498
+     - 706bc39
+   * - 004 top placement timing
+     - dgm_top
+     - placement
+     - -2.34
+     - -1245
+     - .
+     - .
+     - .
+     - .
+     - 56b83ff
+   * - 005 top grid drop
+     - dgm_top
+     - placement
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 56b83ff
+   * - 006 top scan stitch
+     - dgm_top
+     - placement
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 56b83ff
+   * - 007 top grid trunks
+     - dgm_top
+     - placement
+     - -0.34
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 6872fd9
+   * - 008 top reset trunk
+     - dgm_top
+     - placement
+     - -0.34
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 6872fd9
+   * - 009 top clock tree
+     - dgm_top
+     - clock tree (failed)
+     - -5.70
+     - .
+     - -2.39
+     - .
+     - .
+     - .
+     - 706bc39
+   * - 010 partition sign-off
+     - dgm_part
+     - sign-off, PASS
+     - +0.902
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 495,498
+     - 706bc39
+   * - 011 equivalence
+     - both
+     - final / placement
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 338f828
+   * - 012 top room and sample trunk
+     - dgm_top
+     - global route (overflow)
+     - 0.00 placed, -0.43 after the tree
+     - -0.62 after the tree
+     - +0.102
+     - 9% of the die
+     - .
+     - .
+     - 6985ea7
+   * - 013 top global route
+     - dgm_top
+     - global route (overflow)
+     - -0.58 after the tree
+     - .
+     - +0.10
+     - 29 gcell edges short
+     - .
+     - .
+     - 826b460
