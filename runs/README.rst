@@ -150,3 +150,13 @@ last recorded sign-off run.
      - .
      - .
      - 826b460
+   * - 014 netlist checks
+     - both
+     - placement
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 826b460
