@@ -43,7 +43,8 @@ record in runs/ and the commit that produced them.
 | dgm_top static drop, VDD / VSS (estimate) | 1.0% | 0.59% / 0.47% | runs/007, 6872fd9 |
 | die area | at most 7 mm2 | 6.99 mm2 (4080 x 1712.34 um, 2.38:1) | runs/012, 6985ea7 |
 | cells, synthesized | about 128,000 | 134,100 (4 x 23,530 + 40,017) | runs/001, 282d222 |
-| scan chains | 16, lengths within 2% | 16 x 1371 to 1372 (0.07%) | CI run of 29ed146 |
+| scan chains | 16, lengths within 2% | 16 x 1371 to 1372 (0.07%) | runs/014, 826b460 |
+| scan shift and memory BIST simulations | pass on the final netlist | pass on the placed netlists; no final top netlist yet | runs/014, 826b460 |
 
 ## Building and testing
 
