@@ -103,7 +103,9 @@ figure and cause. The rest:
   muxes; scan-mode hold on those paths varied between trials (runs/012).
 - The top's static drop (0.59% / 0.47% of its 1.0% share) is the flow's
   estimate at a uniform activity of 0.25, not the sign-off's figure.
-- Mutants that no pin can show stay survivors: the clock gate held open, the
+- The top's mutation check passes with both testbenches (28 of 30 caught);
+  by the main testbench alone, which is what binds at a release, it is
+  83.3% against 85%. Mutants that no pin can show stay survivors: the clock gate held open, the
   memory BIST clear decode, and four in the partition's control logic
   (doc/verification.rst, Mutants).
 - The top holds about 42,600 cells against the planned 32,000, almost all in
