@@ -21,8 +21,8 @@ The design is not signed off. The partition is: the whole sign-off of
 dgm_part gives SIGNOFF PASS. The top is placed with setup met and passes its
 clock-tree stage with hold met, but its global routing still overflows on 29
 gcell edges, so it has no detailed route, GDS or sign-off yet (see Open
-items). Figures name the run
-record in runs/ and the commit that produced them.
+items). Figures name the run record in runs/ and the commit that produced
+them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,7 +42,7 @@ record in runs/ and the commit that produced them.
 | equivalence, last netlist against RTL | proved | proved at both levels | runs/011, 338f828 |
 | dgm_top static drop, VDD / VSS (estimate) | 1.0% | 0.59% / 0.47% | runs/007, 6872fd9 |
 | die area | at most 7 mm2 | 6.99 mm2 (4080 x 1712.34 um, 2.38:1) | runs/012, 6985ea7 |
-| cells, synthesized | about 128,000 | 134,100 (4 x 23,530 + 40,017) | runs/001, 282d222 |
+| cells, synthesized | about 128,000 | 134,100 at first synthesis (4 x 23,530 + 40,017); the top built for speed has 42,583 | runs/001, 282d222; CI log of 826b460 |
 | scan chains | 16, lengths within 2% | 16 x 1371 to 1372 (0.07%) | runs/014, 826b460 |
 | scan shift and memory BIST simulations | pass on the final netlist | pass on the placed netlists; no final top netlist yet | runs/014, 826b460 |
 
@@ -56,7 +56,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the flow at full size as far as each level goes (the
 partition to GDS, the top through placement and as far as it goes), the
 router check against signoff/pending, the early constraint check on each
-placed design, and the floorplan and scan check.
+placed design, the floorplan and scan check, and the proof that each
+level's last netlist equals its RTL.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off at each level and the project's own checks (scan shift through every
