@@ -14,10 +14,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set site CoreSite
 set partition_count 4
 set channel_width 40.0
-set side_margin 108.0
-set south_strip 45.36
-# all the height that the area ceiling leaves goes to the north strip
-set north_strip 264.6
+# The west margin carries u_part0's data nets as a channel does, and the
+# east margin carries none, so neither holds logic. All the height that the
+# area ceiling leaves goes to the north strip.
+set west_margin 40.0
+set east_margin 20.0
+set south_strip 68.04
+set die_area_limit 7000000.0
 set target_utilization 62
 
 # macros
@@ -34,6 +37,7 @@ set partition_halo 2.0
 
 # pins
 set data_pin_layer Metal2
+set corner_keepout 10.0
 set north_pin_layers {Metal2 Metal4}
 
 # routing
@@ -52,6 +56,8 @@ set metal5_pitch 40.0
 set trunk_width 9.0
 set trunk_pitch 15.0
 set trunk_space 5.0
+set strap_width 3.0
+set strap_step 3
 set bus_height 30.0
 set bus_space 5.0
 set jumper_overlap 10.0
@@ -67,13 +73,10 @@ set tie_high_cell sg13g2_tiehi
 set sync_first_stage_pattern {*stage1*}
 
 # placement
-# The top's own logic takes the north strip and the side margins. At a
-# density of 0.72 the margins took 120,000 um2 of it, whose 640 nets to the
-# north strip overflowed the margins' width; a higher density keeps more of
-# it in the strip; with the tables a quarter of the die from each end, 0.85
-# left 29 gcell edges short at global route against 622 at 0.80, and 0.88
-# crowded the west margin again (1,039). The south strip is held to a fifth,
-# but for the i/o blocks and room beside them for their clock tree. Every i/o register has a
+# The top's own logic takes the north strip. With the grid's via stacks under
+# narrow straps only, global route leaves no gcell edge short at 0.82, 0.85
+# and 0.88 (runs/015). The south strip is held to a fifth, but for the i/o
+# blocks and room beside them for their clock tree. Every i/o register has a
 # gap beside it where its port buffer is placed, so that the strip's few
 # horizontal tracks are not spent on the way from pin to buffer to register.
 set place_density 0.85

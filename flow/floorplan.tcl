@@ -157,8 +157,17 @@ proc port_register {port_name} {
 if {$level eq "dgm_top"} {
   set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
   lassign [macro_size [$block findInst [lindex $partitions 0]]] part_w part_h
-  set die_width [snap_up [expr {2 * $side_margin + $partition_count * $part_w + ($partition_count - 1) * $channel_width}] 0.48]
-  set die_height [expr {$south_strip + $part_h + $north_strip}]
+  set die_width [snap_up [expr {$west_margin + $east_margin + $partition_count * $part_w + ($partition_count - 1) * $channel_width}] 0.48]
+  foreach lib [[ord::get_db] getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL"} {
+      set row_step [um [$site_object getHeight]]
+    }
+  }
+  set die_height [snap_down [expr {$die_area_limit / $die_width}] $row_step]
+  set north_strip [expr {$die_height - $south_strip - $part_h}]
+  puts [format "outline: %.2f x %.2f um, north strip %.2f um, %.3f mm2, %.2f:1" $die_width $die_height \
+    $north_strip [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 }
 
 # outline and rows
@@ -276,13 +285,15 @@ if {$level eq "dgm_top"} {
   set partition_x {}
   for {set p 0} {$p < $partition_count} {incr p} {
     set inst [$block findInst [lindex $partitions $p]]
-    set x [expr {$side_margin + $p * ($part_w + $channel_width)}]
+    set x [expr {$west_margin + $p * ($part_w + $channel_width)}]
     lappend partition_x $x
     place_fixed_macro $inst $x $south_strip R0
     hard_blockage [expr {$x - $partition_halo}] [expr {$south_strip - $partition_halo}] \
       [expr {$x + $part_w + $partition_halo}] [expr {$south_strip + $part_h + $partition_halo}]
-    if {$p > 0} {
-      hard_blockage [expr {$x - $channel_width}] $south_strip $x [expr {$south_strip + $part_h}]
+    set gap [expr {$p == 0 ? $west_margin : $channel_width}]
+    hard_blockage [expr {$x - $gap}] $south_strip $x [expr {$south_strip + $part_h}]
+    if {$p == $partition_count - 1} {
+      hard_blockage [expr {$x + $part_w}] $south_strip $die_width [expr {$south_strip + $part_h}]
     }
 
     # The top's straps stop short of the partition's edge, so the rail over
@@ -310,6 +321,46 @@ if {$level eq "dgm_top"} {
   place_fixed_macro $trace $trace_x [expr {$die_height - $trace_h}] R0
   place_fixed_macro $seed $seed_x [expr {$die_height - $seed_h}] R0
   cut_rows -halo_width_x $macro_halo -halo_width_y 0.5
+
+  # Beside the partitions, and one row beyond them, rows stay only where
+  # cells must stand: the central channel, for the trunks of the sample
+  # clock and reset, and the band of each partition's data pins, for the
+  # antenna diodes at those pins. Rows elsewhere would need supply vias that
+  # break the upright tracks of the margins and channels.
+  set central_x1 [lindex $partition_x [expr {$partition_count / 2}]]
+  set central_x0 [expr {$central_x1 - $channel_width}]
+  set pin_y0 1e9
+  set pin_y1 -1e9
+  foreach mterm [[[$block findInst [lindex $partitions 0]] getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set box [$mpin getBBox]
+      if {[$box xMin] == 0} {
+        set pin_y0 [expr {min($pin_y0, [um [$box yMin]])}]
+        set pin_y1 [expr {max($pin_y1, [um [$box yMax]])}]
+      }
+    }
+  }
+  set band_y0 [snap_down [expr {$south_strip + $pin_y0 - $pin_gap}] $row_height]
+  set band_y1 [snap_up [expr {$south_strip + $pin_y1 + $pin_gap}] $row_height]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [um [$box yMin]]
+    if {$y < $south_strip - $row_height - 1e-3 || $y >= $south_strip + $part_h + $row_height - 1e-3} {
+      continue
+    }
+    if {[um [$box xMin]] >= $central_x0 - 1e-3 && [um [$box xMax]] <= $central_x1 + 1e-3} {
+      continue
+    }
+    set beside_pins [expr {$y >= $band_y0 - 1e-3 && $y < $band_y1 - 1e-3 && [um [$box xMin]] < [lindex $partition_x end]}]
+    if {$beside_pins} {
+      continue
+    }
+    odb::dbRow_destroy $row
+    incr removed
+  }
+  puts [format "rows beside the partitions: %d removed, kept in the central channel and beside the data pins (y %.2f to %.2f um)" \
+    $removed $band_y0 $band_y1]
   foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
     set edge_y [expr {$die_height - $h}]
     set rows_y [snap_down [expr {$edge_y - $pin_gap - $row_height}] $row_height]
@@ -338,10 +389,10 @@ if {$level eq "dgm_top"} {
       }
     }
     lappend partition_pins $names
-    set gap [expr {$p == 0 ? $side_margin : $channel_width}]
+    set gap [expr {$p == 0 ? $west_margin : $channel_width}]
     set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
     set pitch 0.96
-    set x [snap_down [expr {$center - $pitch * ([llength $names] - 1) / 2.0}] 0.48]
+    set x [snap_down [expr {max($corner_keepout, $center - $pitch * ([llength $names] - 1) / 2.0)}] 0.48]
     foreach name $names {
       place_pin -pin_name $name -layer $data_pin_layer -location [list $x 0] -force_to_die_boundary
       puts $pin_order_file "$name south $x"
@@ -350,7 +401,7 @@ if {$level eq "dgm_top"} {
   }
   close $pin_order_file
   place_pin -pin_name clk_sample -layer $data_pin_layer \
-    -location [list [snap_down [expr {$die_width / 2.0}] 0.48] 0] -force_to_die_boundary
+    -location [list [snap_down [expr {$central_x1 - $channel_width / 2.0}] 0.48] 0] -force_to_die_boundary
 
   # north edge: the bus port just west of the seed table and the tap just
   # east of the trace, so that their logic gathers between the tables; the
@@ -381,7 +432,7 @@ if {$level eq "dgm_top"} {
     # each register keeps a gap on its east side for its port buffer
     set column_width [expr {[tcl::mathfunc::max {*}[lmap item $registers {um [[[lindex $item 1] getMaster] getWidth]}]] + $port_buffer_gap}]
     set columns [expr {int(ceil([llength $registers] / double($io_rows)))}]
-    set gap [expr {$p == 0 ? $side_margin : $channel_width}]
+    set gap [expr {$p == 0 ? $west_margin : $channel_width}]
     set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
     set x0 [snap_down [expr {max(0.0, $center - $columns * $column_width / 2.0)}] $site_width]
     lappend io_blocks [list $x0 [expr {$x0 + $columns * $column_width}]]

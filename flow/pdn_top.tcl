@@ -1,6 +1,8 @@
 # TopMetal2 trunks over every partition strap and in the gaps, with two
 # buses along the north edge. The VDD trunks end below the VSS bus and reach
-# the VDD bus over TopMetal1 jumpers.
+# the VDD bus over TopMetal1 jumpers. The rails reach the trunks only through
+# narrow TopMetal1 straps under some of them, since a via stack under every
+# trunk broke most upright tracks of the strips and channels.
 proc draw_box {net_name layer_name x0 y0 x1 y1} {
   set net [$::block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
@@ -69,29 +71,78 @@ set vdd_trunk_top [expr {$vss_bus_y0 - $bus_space}]
 draw_box VDD TopMetal2 0 $vdd_bus_y0 $die_width $vdd_bus_y1
 draw_box VSS TopMetal2 0 $vss_bus_y0 $die_width $vss_bus_y1
 
-# TopMetal1 under the trunks at both die edges and under both buses. The
-# edge rails lie half outside the die: these straps reach past it, like the
-# rails, far enough to enclose the rails' vias.
+# strips: the rows above and below the partitions
+set partition_boxes [lmap inst [insts_of_master dgm_part] {$inst getBBox}]
+set south_top [um [[lindex $partition_boxes 0] yMin]]
+set north_bottom [expr {[um [[lindex $partition_boxes 0] yMax]] + $partition_halo}]
+
+# rows beside the partitions: the columns that keep rows, each with its
+# x extent and the y extent of its rows
+array set column_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [um [$box yMin]]
+  if {$y >= $south_top - $row_height - 1e-3 && $y < $north_bottom - $partition_halo + $row_height - 1e-3} {
+    set key [list [um [$box xMin]] [um [$box xMax]]]
+    if {![info exists column_rows($key)]} {
+      set column_rows($key) [list $y [expr {$y + $row_height}]]
+    }
+    lassign $column_rows($key) y0 y1
+    set column_rows($key) [list [expr {min($y0, $y)}] [expr {max($y1, $y + $row_height)}]]
+  }
+}
+set columns [lsort [array names column_rows]]
+
+# Trunks, with TopMetal1 under them at the die edges and under both buses.
+# The edge rails lie half outside the die: these straps reach past it, like
+# the rails, far enough to enclose the rails' vias. A strap under every
+# strap_step-th trunk crosses each strip, so that the two nets alternate
+# along it, and every trunk over a column with rows has one over the column.
+set strap_half [expr {$strap_width / 2.0}]
+set index 0
+set column_nets {}
 foreach trunk $trunks {
   lassign $trunk x net_name
   set x0 [expr {$x - $trunk_width / 2.0}]
   set x1 [expr {$x + $trunk_width / 2.0}]
+  set s0 [expr {$x - $strap_half}]
+  set s1 [expr {$x + $strap_half}]
   if {$net_name eq "VSS"} {
     draw_box VSS TopMetal2 $x0 0 $x1 [expr {$vss_bus_y0 + $bus_space}]
-    draw_box VSS TopMetal1 $x0 [expr {$vss_bus_y0 - $jumper_overlap}] $x1 [expr {$die_height + $edge_overhang}]
+    draw_box VSS TopMetal1 $s0 [expr {$vss_bus_y0 - $jumper_overlap}] $s1 [expr {$die_height + $edge_overhang}]
   } else {
     draw_box VDD TopMetal2 $x0 0 $x1 $vdd_trunk_top
-    draw_box VDD TopMetal1 $x0 [expr {$vdd_trunk_top - $jumper_overlap}] $x1 [expr {$die_height + $edge_overhang}]
+    draw_box VDD TopMetal1 $s0 [expr {$vdd_trunk_top - $jumper_overlap}] $s1 [expr {$die_height + $edge_overhang}]
   }
-  draw_box $net_name TopMetal1 $x0 [expr {-$edge_overhang}] $x1 [expr {2 * $row_height + 1.0}]
+  if {$index % $strap_step == 0} {
+    draw_box $net_name TopMetal1 $s0 [expr {-$edge_overhang}] $s1 $south_top
+    draw_box $net_name TopMetal1 $s0 $north_bottom $s1 [expr {$die_height + $edge_overhang}]
+  } else {
+    draw_box $net_name TopMetal1 $s0 [expr {-$edge_overhang}] $s1 [expr {2 * $row_height + 1.0}]
+  }
+  foreach column $columns {
+    lassign $column c0 c1
+    if {$s0 >= $c0 && $s1 <= $c1} {
+      lassign $column_rows($column) r0 r1
+      draw_box $net_name TopMetal1 $s0 [expr {max(-$edge_overhang, $r0 - $row_height)}] $s1 [expr {$r1 + $row_height}]
+      lappend column_nets "$column $net_name"
+    }
+  }
+  incr index
 }
-puts "supply trunks: [llength $trunks] of $trunk_width um"
+foreach column $columns {
+  foreach net_name {VDD VSS} {
+    if {"$column $net_name" ni $column_nets} {
+      error "pdn: no $net_name strap over the rows from x [lindex $column 0] to [lindex $column 1] um"
+    }
+  }
+}
+puts "supply trunks: [llength $trunks] of $trunk_width um, straps of $strap_width um under every $strap_step"
 
 # rails, and vias from every drawn shape down to them
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 define_pdn_grid -name drawn -existing
-add_pdn_connect -grid drawn -layers {Metal1 TopMetal2}
 add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 add_pdn_connect -grid drawn -layers {Metal1 TopMetal1}
 add_pdn_connect -grid drawn -layers {Metal5 TopMetal1}

@@ -14,6 +14,38 @@ foreach {layer adjustment} $route_layer_adjustments {
 # beside each of its inputs and beside each gate that one of its outputs
 # drives.
 if {[llength $block_masters]} {
+  # The channels' placement blockages have served: the diodes at the
+  # partitions' data pins go into the channels' rows beside the pins.
+  set block_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    $inst getBBox
+  }]
+  set cleared 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set beside 0
+    foreach block_box $block_boxes {
+      if {[$box yMin] >= [$block_box yMin] && [$box yMax] <= [$block_box yMax]
+          && ([$box xMax] <= [$block_box xMin] || [$box xMin] >= [$block_box xMax])} {
+        set beside 1
+      }
+    }
+    set inside 0
+    foreach block_box $block_boxes {
+      if {[$box xMin] < [$block_box xMax] && [$box xMax] > [$block_box xMin]} {
+        set inside 1
+      }
+    }
+    if {$beside && !$inside} {
+      odb::dbBlockage_destroy $blockage
+      incr cleared
+    }
+  }
+  puts "channel blockages cleared: $cleared"
+
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set diode_count 0
   foreach inst [$block getInsts] {
