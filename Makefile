@@ -31,10 +31,14 @@ STAGE_NAMES := floorplan pdn place cts route eco final abstract
 # helpers of the stages from the clock tree on
 LATE_SHARED := flow/corners.tcl flow/clock_checks.tcl flow/stage_report.tcl
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGE_NAMES),flow/$(stage).tcl) $(wildcard flow/dgm_*.cfg.tcl) $(LATE_SHARED),$(wildcard flow/*.tcl))
+# scripts that only the top sources stay out of the partition's stage hashes
+FLOW_TOP_ONLY := flow/pdn_top.tcl flow/scan_top.tcl
+FLOW_SHARED_dgm_part = $(filter-out $(FLOW_TOP_ONLY),$(FLOW_SHARED))
+FLOW_SHARED_dgm_top = $(FLOW_SHARED)
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
         views-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top \
-        handoff handoff-part handoff-top pictures ci-route ci ci-front ci-flow ci-early ci-layout ci-floorplan signoff clean FORCE
+        handoff handoff-part handoff-top cut-table pictures ci-route ci ci-front ci-flow ci-early ci-layout ci-floorplan signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -59,19 +63,19 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
 	$$(call run_synth,$(1),$$(RTL_$(1)),$$(SDC_$(1)),$$@,$(BUILD)/$(1)/reports,$(2))
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $(3) FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED) $$(SDC_FILES_$(1)) $$< $(3),$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$< $(3),$(1) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	$$(call run_layout,$(1),flow/floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/2_floorplan.log)
 
 $(BUILD)/$(1)/3_pdn.hash: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED) $$<,$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$<,$(1) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.hash
 	$$(call run_layout,$(1),flow/pdn.tcl,$(BUILD)/$(1)/2_floorplan.odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/3_pdn.log)
 
 $(BUILD)/$(1)/4_place.hash: $(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED) $$(SDC_FILES_$(1)) $$<,$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$<,$(1) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.hash
 	$$(call run_layout,$(1),flow/place.tcl,$(BUILD)/$(1)/3_pdn.odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/4_place.log)
@@ -93,7 +97,7 @@ endef
 # a layout stage from the clock tree on: level, output, script, input stage, views
 define late_stage
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(4).odb FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/$(3).tcl flow/$(1).cfg.tcl $$(FLOW_SHARED) $$(LATE_SHARED) $$(SDC_FILES_$(1)) $$< $(5),$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/$(3).tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(LATE_SHARED) $$(SDC_FILES_$(1)) $$< $(5),$(1) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_layout,$(1),flow/$(3).tcl,$(BUILD)/$(1)/$(4).odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/$(2).log)
@@ -106,7 +110,7 @@ $(eval $(call level_rules,dgm_top,$(VIEWS)/dgm_part_slow.lib,$(VIEW_FILES),$(BUI
 
 # partition views, each corner in a session of its own
 $(VIEWS)/views.hash: $(VIEW_SOURCE) FORCE
-	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_part.cfg.tcl $(FLOW_SHARED) constraints/dgm_part_views.sdc constraints/dgm_part_common.sdc $<,$(VIEW_CORNERS) $(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_part.cfg.tcl $(FLOW_SHARED_dgm_part) constraints/dgm_part_views.sdc constraints/dgm_part_common.sdc $<,$(VIEW_CORNERS) $(TOOL_VERSIONS))
 
 $(VIEWS)/dgm_part_slow.lib: $(VIEWS)/views.hash
 	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,slow,$@,$(VIEWS)/dgm_part.lef,$(BUILD)/dgm_part/logs/views_slow.log)
@@ -151,23 +155,77 @@ $(TOP_VIEWS)/dgm_top_typ.lib: $(TOP_VIEWS)/views.hash
 $(TOP_VIEWS)/dgm_top_fast.lib: $(TOP_VIEWS)/views.hash
 	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,fast,$@,,$(BUILD)/dgm_top/logs/views_fast.log)
 
-# hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and constraints of each level
+# hand-off of each level: layout, netlists with and without supply pins,
+# SPEF, abstract and Liberty by corner, constraints by sign-off mode, chain
+# definitions, the netlist simulations and a manifest
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS_dgm_part := $(VIEW_FILES)
 HANDOFF_VIEWS_dgm_top := $(TOP_VIEWS)/dgm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dgm_top_$(corner).lib)
+HANDOFF_LEF_dgm_part := $(VIEWS)/dgm_part.lef
+HANDOFF_LEF_dgm_top := $(TOP_VIEWS)/dgm_top.lef
+
+# supply pins of the abstracts: the partition's straps, the top's taps
+HANDOFF_SUPPLY_dgm_part := --supply-layer $(shell sed -n 's/^set supply_pin_layer //p' flow/dgm_part.cfg.tcl)
+HANDOFF_SUPPLY_dgm_top := --supply-layer TopMetal2 --supply-count $(shell sed -n 's/^set tap_count //p' flow/dgm_top.cfg.tcl)
+
+# cell views for reading the netlists: pins from the LEFs, functions from
+# the typical Liberty
+HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+HANDOFF_CELL_LEFS_dgm_top := $(VIEWS)/dgm_part.lef
+HANDOFF_CELL_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The partition's chains leave it through a lockup latch; the top's chains
+# end at its own pins and take the partition's definitions in place.
+HANDOFF_CHAIN_OPTIONS_dgm_part := --exit-lockup
+HANDOFF_CHAIN_OPTIONS_dgm_top := --block dgm_part=$(HANDOFF)/dgm_part/dgm_part_chains.json
+HANDOFF_NEEDS_dgm_top := handoff-part
+
+# the flow extracts at one RC corner, so one SPEF serves every corner
+HANDOFF_NOTES := --note "one SPEF: the final stage extracts at the single RC corner of the platform's rcx_patterns.rules, so it serves slow, typical and fast"
 
 define handoff_rule
-handoff-$(2): $(BUILD)/$(1)/final.gds $$(HANDOFF_VIEWS_$(1))
+$(BUILD)/$(1)/final_supply.v: $(BUILD)/$(1)/final.odb scripts/handoff/supply_netlist.tcl
+	$$(call run_layout,$(1),scripts/handoff/supply_netlist.tcl,$$<,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/final_supply.log)
+
+handoff-$(2): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_supply.v $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_NEEDS_$(1))
 	@rm -rf $(HANDOFF)/$(1)
-	@mkdir -p $(HANDOFF)/$(1)/constraints
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
-	  $(BUILD)/$(1)/chains.json $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
-	cp constraints/$(1)_*.sdc $(HANDOFF)/$(1)/constraints/
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final_supply.v $(HANDOFF)/$(1)/$(1)_supply.v
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
+	@set -o pipefail; failed=""; \
+	python3 scripts/handoff/mode_constraints.py signoff/$(1).toml --out $(HANDOFF)/$(1) || failed="$$$$failed constraints"; \
+	python3 scripts/handoff/check_abstract.py --level $(1) --def $(BUILD)/$(1)/final.def --lef $$(HANDOFF_LEF_$(1)) \
+	  $$(HANDOFF_SUPPLY_$(1)) | tee $(HANDOFF)/$(1)/abstract_check.txt || failed="$$$$failed abstract"; \
+	python3 scripts/handoff/check_supply_netlist.py --level $(1) --netlist $(BUILD)/$(1)/final.v \
+	  --supply-netlist $(BUILD)/$(1)/final_supply.v --def $(BUILD)/$(1)/final.def \
+	  --lef $(HANDOFF_CELL_LEFS) $$(HANDOFF_CELL_LEFS_$(1)) | tee $(HANDOFF)/$(1)/supply_check.txt || failed="$$$$failed supply"; \
+	python3 scripts/handoff/chain_definitions.py --level $(1) --chains $(BUILD)/$(1)/chains.json \
+	  --netlist $(BUILD)/$(1)/final.v --def $(BUILD)/$(1)/final.def --lef $(HANDOFF_CELL_LEFS) $$(HANDOFF_CELL_LEFS_$(1)) \
+	  --liberty $(HANDOFF_CELL_LIBERTY) $$(HANDOFF_CHAIN_OPTIONS_$(1)) \
+	  --out $(HANDOFF)/$(1)/$(1)_chains.json | tee $(HANDOFF)/$(1)/chains.txt || failed="$$$$failed chains"; \
+	python3 scripts/handoff/simulation_results.py --level $(1) --build $(BUILD) --stage final \
+	  --out $(HANDOFF)/$(1)/simulations.txt || failed="$$$$failed simulations"; \
+	python3 scripts/handoff/manifest.py --level $(1) --build $(BUILD) --folder $(HANDOFF)/$(1) $(HANDOFF_NOTES) \
+	  --copied $(1).gds=$(BUILD)/$(1)/final.gds $(1).def=$(BUILD)/$(1)/final.def $(1).v=$(BUILD)/$(1)/final.v \
+	    $(1)_supply.v=$(BUILD)/$(1)/final_supply.v $(1).spef=$(BUILD)/$(1)/final.spef \
+	    $$(foreach view,$$(HANDOFF_VIEWS_$(1)),$$(notdir $$(view))=$$(view)) || failed="$$$$failed manifest"; \
+	if [ -n "$$$$failed" ]; then echo "handoff $(1): failed:$$$$failed"; exit 1; fi; \
+	echo "handoff $(1): every view written and checked, in $(HANDOFF)/$(1)"
 endef
 $(eval $(call handoff_rule,dgm_part,part))
 $(eval $(call handoff_rule,dgm_top,top))
 
 handoff: handoff-part handoff-top
+
+# nets across the routing cuts of the placed top against the tracks left there
+cut-table: $(BUILD)/dgm_top/reports/cut_table.txt
+
+$(BUILD)/dgm_top/reports/cut_table.txt: $(BUILD)/dgm_top/4_place.odb scripts/cut_table.tcl
+	$(call run_layout,dgm_top,scripts/cut_table.tcl,$<,$@,$(SDC_dgm_top),$(BUILD)/dgm_top/logs/cut_table.log)
 
 # pictures of the layouts for the documents, from the latest DEF of each level
 pictures: doc/images/dgm_part.png doc/images/dgm_top.png

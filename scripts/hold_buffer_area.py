@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 CELL_LEF = PLATFORM / "lef" / "sg13g2_stdcell.lef"
-LAYOUT_STAGES = ("6_final", "5_route", "4_cts", "4_place")
+LAYOUT_STAGES = ("final", "7_eco", "6_route", "5_cts", "4_place")
 LIMIT_PCT = 2.0
 
 # the hold repair names its buffers hold1, hold2 and so on; delay cells

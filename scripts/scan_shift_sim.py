@@ -28,7 +28,7 @@ MACRO_CORES = (
 )
 
 # layout stages that leave a netlist, newest first
-LAYOUT_STAGES = ("6_final", "5_route", "4_cts", "4_place")
+LAYOUT_STAGES = ("final", "7_eco", "6_route", "5_cts", "4_place")
 
 # physical cells that carry no logic
 PHYSICAL_CELLS = "sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp"
