@@ -79,6 +79,16 @@ if {$scan_mode} {
 }
 set_input_delay {*}[expr {$scan_mode ? $test : $sample}] -min 0.000 [get_ports adc_*]
 set_output_delay {*}[expr {$scan_mode ? $test : $sample}] -min 0.000 [get_ports mrg_*]
+# The flow also repairs the scan modes' budgets of these ports, timed on
+# tck, once the clock tree is built. Synthesis and placement leave them out,
+# since they moved the RLS engine's synthesis and with it the placement.
+set scan_budgets [expr {$dgm_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$scan_budgets} {
+  set_input_delay {*}$test -max 16.000 -add_delay [get_ports adc_*]
+  set_input_delay {*}$test -min 0.000 -add_delay [get_ports adc_*]
+  set_output_delay {*}$test -max 16.000 -add_delay [get_ports mrg_*]
+  set_output_delay {*}$test -min 0.000 -add_delay [get_ports mrg_*]
+}
 
 # ahb-lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
@@ -93,6 +103,12 @@ if {$scan_mode} {
   set_input_delay {*}$fabric -min 0.000 $ahb_inputs
   set_output_delay {*}$fabric -max 5.000 $ahb_outputs
   set_output_delay {*}$fabric -min 0.000 $ahb_outputs
+}
+if {$scan_budgets} {
+  set_input_delay {*}$test -max 16.000 -add_delay $ahb_inputs
+  set_input_delay {*}$test -min 0.000 -add_delay $ahb_inputs
+  set_output_delay {*}$test -max 16.000 -add_delay $ahb_outputs
+  set_output_delay {*}$test -min 0.000 -add_delay $ahb_outputs
 }
 
 # tap

@@ -276,8 +276,12 @@ rst_fabric_n and trst_n then drive every reset of their domain directly, so
 scan capture controls each reset and ATPG can test it. The reset pins must be
 held at 1 during scan shift.
 
-The TAP's TDO register is the only register on the falling edge of tck. In a
-scan chain it must come ahead of every rising-edge register of that chain.
+The TAP's own registers are not in the scan chains. They keep plain flops, so
+the TAP holds its state while the chains shift; with tap_tms held at 1 it
+stays in Test-Logic-Reset throughout scan. Its TDO register, the only
+register on the falling edge of tck, would otherwise have taken scan_in and
+scan_en with half a tck period (runs/016). Every chain starts and ends on a
+rising-edge register.
 
 Verification
 ------------

@@ -73,3 +73,37 @@ foreach inst [$block getInsts] {
 if {$sram_clock_late} {
   puts "WARNING: an SRAM is clocked after its DOUT registers"
 }
+
+# In the scan modes tck reaches every register, through the muxes' test
+# inputs. Port budgets count from its mean arrival, so each register should
+# lie within 2% of the period of that mean, as at sign-off.
+set scan_scenes {}
+if {[llength [get_clocks -quiet tck]]} {
+  set scan_period [get_property [get_clocks tck] period]
+  set scan_scenes {slow fast}
+}
+foreach scene $scan_scenes {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock tck -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp {\(tck \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2}]
+    }
+  }
+  if {![llength $arrivals]} {
+    puts "WARNING: no register on tck at the $scene corner"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  set furthest [expr {max($last - $mean, $mean - $first)}]
+  puts [format "scan clock %-4s tck at %d registers %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, furthest from the mean %.3f ns" \
+    $scene [llength $arrivals] $first $last $mean [expr {$last - $first}] $furthest]
+  if {$furthest > 0.02 * $scan_period} {
+    puts "WARNING: a register takes tck over 2% of the period from its mean arrival"
+  }
+}

@@ -48,6 +48,8 @@ if {[info exists clock_pin_delays]} {
 # tree for the registers that it clocks directly; without muxes the trees
 # start at the clock ports.
 set tree_nets {}
+set port_nets {}
+set test_clocks {}
 set muxed 0
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -57,6 +59,7 @@ foreach clock [all_clocks] {
     }
     set net [$bterm getNet]
     set direct 0
+    set mux_loads 0
     foreach iterm [$net getITerms] {
       set master_name [[[$iterm getInst] getMaster] getName]
       if {[info exists clock_trunk_pattern] && [string match $clock_trunk_pattern [[$iterm getInst] getName]]} {
@@ -65,12 +68,16 @@ foreach clock [all_clocks] {
       if {[string match sg13g2_mux2_* $master_name]} {
         lappend tree_nets [[[[$iterm getInst] findITerm X] getNet] getName]
         set muxed 1
+        incr mux_loads
       } else {
         set direct 1
       }
     }
     if {$direct} {
-      lappend tree_nets [$net getName]
+      lappend port_nets [$net getName]
+    }
+    if {$direct && $mux_loads} {
+      lappend test_clocks [get_name $clock]
     }
   }
 }
@@ -85,14 +92,107 @@ if {[info exists clock_trunk_nets]} {
   }
 }
 set tree_nets [concat $trunk_ends [lsort -unique $tree_nets]]
-set tree_options {}
-if {$muxed} {
-  set tree_options [list -clk_nets $tree_nets]
+set port_nets [lsort -unique $port_nets]
+
+# the mux or port at the root of a register's clock
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
 }
-puts "clock trees on: $tree_nets"
+
+# registers of a clock by the mux or port that they hang on: pins and the
+# mean of their arrivals at the slow corner
+proc clock_groups {clock} {
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      dict lappend groups [clock_source [sta::sta_to_db_pin $pin]] [list $pin [expr {($early + $late) / 2}]]
+    }
+  }
+  set all {}
+  dict for {name members} $groups {
+    set all [concat $all [lmap member $members {lindex $member 1}]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set result [dict create]
+  dict for {name members} $groups {
+    set arrivals [lmap member $members {lindex $member 1}]
+    dict set result $name [list [lmap member $members {lindex $member 0}] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]]
+  }
+  return $result
+}
 
 # clock trees, leaves within the kit's fanout limit
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew {*}$tree_options
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew]
+if {$muxed} {
+  # In the scan modes tck reaches every register, through the muxes' test
+  # inputs and straight to the TAP. Its tree is built after the trees behind
+  # the muxes, so that it balances the mux inputs against them; built
+  # together, it reached the muxes as early as the TAP's registers, about
+  # 2.3 ns ahead of the registers behind them.
+  puts "clock trees on: $tree_nets, then $port_nets"
+  clock_tree_synthesis {*}$tree_options -clk_nets $tree_nets
+  if {[llength $port_nets]} {
+    clock_tree_synthesis {*}$tree_options -clk_nets $port_nets
+  }
+
+  # The builder balances the mux inputs against the spread of the trees
+  # behind them, not against their registers' mean, which left the i/o
+  # registers (clocked late for the trunk) 0.4 ns after the rest. A group
+  # that is off asks for the difference, added up over the rounds, and the
+  # test clock's tree is built again.
+  foreach clock $test_clocks {
+    set asks [dict create]
+    for {set round 0} {$round <= $test_clock_rounds} {incr round} {
+      set changed 0
+      dict for {name group} [clock_groups $clock] {
+        lassign $group pins offset
+        puts [format "%s round %d: %d registers behind %s, %+.3f ns from the mean" $clock $round [llength $pins] $name $offset]
+        if {abs($offset) > $test_clock_tolerance} {
+          dict set asks $name [list $pins [expr {([dict exists $asks $name] ? [lindex [dict get $asks $name] 1] : 0.0) - $offset}]]
+          set changed 1
+        }
+      }
+      if {!$changed || $round == $test_clock_rounds} {
+        break
+      }
+      dict for {name ask} $asks {
+        set_clock_latency -clock $clock [lindex $ask 1] [lindex $ask 0]
+      }
+      clock_tree_synthesis {*}$tree_options -clk_nets $port_nets
+      dict for {name ask} $asks {
+        unset_clock_latency -clock $clock [lindex $ask 0]
+      }
+    }
+  }
+} else {
+  puts "clock trees on: $port_nets"
+  clock_tree_synthesis {*}$tree_options
+}
 puts "clock tree took [expr {[clock seconds] - $stage_start}] s"
 
 # port budgets now count from the tree's mean arrival

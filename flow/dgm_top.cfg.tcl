@@ -71,6 +71,8 @@ set scan_chains 16
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set sync_first_stage_pattern {*stage1*}
+# registers at the end of each chain, next to the scan_out pins
+set scan_end_registers 4
 
 # placement
 # The top's own logic takes the north strip. With the grid's via stacks under
@@ -108,6 +110,10 @@ set sram_clock_lead 0.5
 set clock_pin_delays {
   gen_io*u_io_regs* 1.6
 }
+# tck behind each mux and at the TAP: rounds of the tree and the offset of
+# a group's mean that it accepts
+set test_clock_rounds 3
+set test_clock_tolerance 0.1
 
 # timing repair
 set setup_margin 0.0

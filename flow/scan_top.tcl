@@ -42,24 +42,81 @@ foreach {match index length} [regexp -all -inline {"index": (\d+),[^\}]*?"length
 }
 set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
 
-# registers by tree: rising tck registers end the chains, the rest start them
+# The TAP's own registers, clocked from the tck port and not through a
+# mux, stay out of the chains and go back to their plain twins. The TAP
+# must keep its state while the chains shift, and its TDO register, on the
+# falling edge, gave the scan_in and scan_en ports half a tck period.
 set tck_net [[$block findBTerm tck] getNet]
-set last_pool {}
-set first_pool [dict create]
+set tap_registers {}
+set pools [dict create]
 foreach inst [scan_registers] {
   lassign [clock_root $inst] root inverted
-  if {$root eq $tck_net && !$inverted} {
-    lappend last_pool $inst
+  if {$root eq $tck_net} {
+    lappend tap_registers $inst
   } else {
-    dict lappend first_pool "[$root getName] $inverted" $inst
+    dict lappend pools "[$root getName] $inverted" $inst
   }
 }
-if {[llength $last_pool] < $scan_chains} {
-  error "only [llength $last_pool] rising tck registers for $scan_chains chain ends"
+set db [ord::get_db]
+foreach inst $tap_registers {
+  set name [$inst getName]
+  set plain [$db findMaster [string map {sg13g2_sdf sg13g2_df} [[$inst getMaster] getName]]]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net ne "NULL" && $pin ni {SCD SCE} && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections $pin $net
+    }
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $plain $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
 }
+puts "scan: [llength $tap_registers] TAP registers left out of the chains"
 
-# Falling-edge trees first, so that every chain ends on a rising edge. The
-# tap's output register is the only falling-edge register, and leads chain 0.
+# Chain ends: registers of the largest rising tree nearest the scan_out
+# pins, so that each pin is driven from close by; the rest start the chains.
+set last_key ""
+dict for {key registers} $pools {
+  if {[lindex $key 1] == 0 && ($last_key eq "" || [llength $registers] > [llength [dict get $pools $last_key]])} {
+    set last_key $key
+  }
+}
+set end_count [expr {$scan_chains * $scan_end_registers}]
+if {$last_key eq "" || [llength [dict get $pools $last_key]] < $end_count} {
+  error "no rising tree with $end_count registers for the chain ends"
+}
+set pin_x 0.0
+set pin_y 0.0
+set out_pins {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  lappend out_pins [$block findBTerm "scan_out\[$i\]"]
+}
+foreach bterm $out_pins {
+  set box [$bterm getBBox]
+  set pin_x [expr {$pin_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $out_pins]}]
+  set pin_y [expr {$pin_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $out_pins]}]
+}
+set by_distance {}
+foreach inst [dict get $pools $last_key] {
+  lassign [inst_xy $inst] x y
+  lappend by_distance [list [expr {hypot($x - $pin_x, $y - $pin_y)}] $inst]
+}
+set by_distance [lsort -real -index 0 $by_distance]
+set last_pool [lmap item [lrange $by_distance 0 [expr {$end_count - 1}]] {lindex $item 1}]
+set first_pool [dict replace $pools $last_key [lmap item [lrange $by_distance $end_count end] {lindex $item 1}]]
+puts [format "scan: %d registers of %s within %.0f um of the scan_out pins end the chains" \
+  $end_count [lindex $last_key 0] [lindex $by_distance [expr {$end_count - 1}] 0]]
+
+# falling-edge trees first, so that every chain ends on a rising edge
 set first_units {}
 foreach key [lsort -command {apply {{a b} {
     expr {[lindex $b 1] - [lindex $a 1]}
@@ -140,7 +197,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     lappend elements "block:$name:[dict get $partition_chains $i]"
   }
 
-  # last top segment on the tck tree, near the scan pins
+  # last top segment, near the scan pins
   set last_inst ""
   foreach inst [lindex $last_segments $i] {
     [$inst findITerm SCD] connect $previous_net
