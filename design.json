@@ -92,6 +92,7 @@
       "+test=reload",
       "+test=enable",
       "+test=bringup",
+      "+test=datapath",
       "+test=frozen",
       "+test=covariance",
       "+test=vectors"

@@ -202,7 +202,9 @@ a register with a load enable would. The valid bits and the pair flags run on
 the ungated clock and load valid-and-enable on every edge, so they clear on
 the first edge with enable = 0 and, after an enable, load only behind new
 samples. A register therefore never holds a valid bit over data from before a
-disable. After an enable the first mrg_valid = 1 comes at the earliest D + 13
+disable. Outside test mode mrg_data holds its value from the first rising
+edge with enable = 0 until enable returns to 1, since its register is one of
+the gated ones. After an enable the first mrg_valid = 1 comes at the earliest D + 13
 cycles after the first cycle with enable = 1.
 
 setting_change is a one-cycle pulse in the cycle that a new int_delay and coef

@@ -29,6 +29,14 @@ transfer until 40 cycles after it ends an output may follow the old or the new
 settings, each stage group (taps and coefficients, overlap limits, gain and
 crossfade) on its own. Outside that window only the new settings are accepted.
 
+The channel clock gate stops the data registers of a disabled channel (Channel
+datapath document, clock gate), and the egress and output registers only pass
+the crossfade's result on. So mrg_data must not change while a channel is
+disabled, although it is not specified. From the first reset of a run on, the
+bench checks this in every cycle in which the settings have said disabled for
+the last 20 cycles, with both old and new settings counted. Test mode opens the
+gates, so the check stops when the registers run enters it.
+
 While write-backs run, the working gain and offset change at cycles that the
 pins do not show. Such outputs are logged and checked after the estimate trace
 has been read: the working values of a channel form a list in trace order (its
@@ -61,11 +69,21 @@ registers    reset values, read and write of every register, unused  R8
              entries, broadcast, tables_invalid clear, address-map
              ERRORs, a coefficient row write swept across the end
              of a memory test of u_part0 while both channels' loads
-             are pending
-mbist        IDCODE, IR capture, BYPASS, an unassigned code; March   R1
-             C- on all controllers from the TAP in mid-traffic,
-             status, tables_invalid, engine halted while invalid,
-             seed row zero, reload and recovery checked on the trace
+             are pending, a read of ID in test mode with the bus
+             driven on tck
+mbist        IDCODE, IR capture, BYPASS, an unassigned code, data    R1
+             and instruction scans through Pause-DR and Pause-IR;
+             March C- on all controllers from the TAP in
+             mid-traffic with the windows frozen, table and window
+             reads during the test (0), busy and no done 340 TCK
+             cycles after the start, status at the end, tables
+             and windows holding 0 after it, tables_invalid,
+             engine halted while invalid; seed-table accesses
+             with trace writes (no effect) between them; a test
+             of the RLS controller alone, with seed and trace
+             accesses answered with 0 while it runs and busy, done
+             and fail in STATUS and from the TAP; reload and
+             recovery checked on the trace
 resets       sample reset at its minimum length cutting a transfer   R2, R17
              at offsets 0 to 11, a read during the reset (ERROR),
              a STATUS read whose address phase starts exactly 8
@@ -79,16 +97,32 @@ reload       bias step change and row rewrite with the estimator     R3, R14, R1
              converged, two reloads back to back, sixteen reloads
              without pairs (tag wrap), bias step writes at every
              phase of the slot schedule, WORK and gain-table row
-             after the last write-back
+             after the last write-back, then 180 reads and writes
+             of gain-table rows out of use in u_part3 while its
+             write-backs run, each to another row than the one
+             before, so that some meet a write-back cycle
 enable       disable and enable in mid-stream at delays 0 and 15,    R4
              random samples while disabled
 bringup      loads at phase 0 and bias step 0 after reset, rewrite   R6, R7, R18
-             of the rows in use, gaps in each valid stream, delay
+             of the rows in use, gaps in the HG, the LG or both
+             valid streams on every channel at delay 0, delay
              and phase change 3 + 250/256 to 4 + 4/256 on a pulse
              edge
+datapath     every channel with random HG from 40 below to 40 above  R4, R18
+             the overlap window, random LG, about 8% of HG and 12%
+             of LG samples invalid, and coefficient rows of random
+             taps over the whole range; 300 cycles of inputs on
+             disabled channels at delay 0, then 26 crossfade slopes
+             from 1 to 0xFFFF, each with the window sized to it,
+             while every channel steps through delays 0, 2, 4, 8,
+             12 and 15; WINDOW pair count and write pointer while
+             disabled (0), soon after the enable (within 48 of the
+             pairs the bench saw) and twice after more than 256
+             pairs (256); no load pending in STATUS at the end
 frozen       unfrozen window read (0) and trace read, frozen trace   R8
              (pointer holds, count runs, entries against the model),
-             frozen windows against the pairs seen
+             frozen windows against the pairs seen, pair count
+             held at 256
 covariance   constant overlap input with m = 4 until the bound       R16
              acts, then a step in gain and offset, checked on the
              trace
@@ -112,9 +146,40 @@ a bus whose master shares HRESETn. The RTL follows the reset rules of the Top
 registers and AHB port document in every step of the run.
 
 The workload gave 1,200 merged samples per microsecond at 6.666 ns and a
-latency of 14 cycles on every channel. All runs together took about 8 seconds.
-An off-by-one planted in the crossfade weight of a scratch copy of the RTL made
-bringup and workload fail on the first samples inside the overlap window.
+latency of 14 cycles on every channel. The eleven runs together took 6.8 seconds
+of simulation in the sign-off's bench check (5.4 seconds for the ten runs before
+the datapath run and the checks below were added). An off-by-one planted in the
+crossfade weight of a scratch copy of the RTL made bringup and workload fail on
+the first samples inside the overlap window.
+
+Each check added with the datapath run was seen to fail on a fault planted in
+a scratch copy of the RTL:
+
+================================================= ===========================
+fault planted                                     runs that failed
+================================================= ===========================
+channel clock gate enable tied to 1               datapath, enable, workload
+                                                  (mrg_data moved while
+                                                  disabled)
+history window pair count not held at 256         datapath, frozen
+taps_valid ignoring entry 0 at delay 0            datapath, bringup
+TAP going from Exit1-DR to Update-DR only         mbist
+RLS register port left pending after an access    mbist
+answered with 0
+gain-table register port granted in a write-back  reload
+cycle
+bit 21 of a filter product stuck at 0             datapath, bringup
+negation of the filter's high tap pair stuck at 0 datapath
+bit 5 of delay-line entry 17 inverted             datapath, enable
+coefficient load shown busy while idle            datapath (STATUS)
+descending March elements ending after one row    mbist (done too early)
+memory enable held at 0 through March C-          mbist (tables not 0)
+test input of the clock muxes tied to 0           registers (ID read in test
+                                                  mode)
+================================================= ===========================
+
+A window read granted during a memory test, planted the same way, did not
+fail the mbist run (see Mutants).
 
 Mutants
 ~~~~~~~
@@ -135,12 +200,46 @@ loaded rows must read as the test's background afterwards. Granting the
 register port while a load is pending writes the row into a loaded row, and
 made the run fail in a scratch copy.
 
+The mutation check counts both testbenches, but a release counts this one
+alone. Run alone (the sign-off configuration without the second testbench,
+checks bench, coverage and mutants), it caught:
+
+================ ============================ ================
+draw             before the datapath run      now
+================ ============================ ================
+default, all     25 of 30                     29 of 30
+default, control 17 of 20                     20 of 20
+seed 2, all      21 of 30                     27 of 30
+seed 2, control  17 of 20                     18 of 20
+================ ============================ ================
+
+The limits are 26 of 30 and 14 of 20. Of the seed 2 draw, the datapath run's
+random coefficient rows and its delays up to 15 caught a product bit, the
+negation of the high tap pair and a bit of delay-line entry 17, none of which
+the earlier runs reached. The STATUS read at its end caught a load shown busy
+while idle. In the mbist run, the status read 340 TCK cycles after the start
+caught a March C- that ended early, and the reads of the tables after the test
+caught one whose memory enable stayed at 0. The read of ID in test mode caught
+the test input of the fabric clock mux stuck at 0.
+
 These changes cannot be seen at the top's pins:
 
-- the channel clock gate held open (test_enable at 1) loads the gated data
-  registers only in cycles with enable = 0, and every valid output after an
-  enable comes from new samples, while mrg_data is not specified with mrg_valid
-  at 0,
+- the clear of the fail flags lost, or stretched into the first writes of a
+  test, because a test of working memory never fails and no pin injects a
+  fault,
+- the fabric reset's path into the sample half of the bridge held inactive, and
+  the sample half starting a transfer while the config master is still busy.
+  Both act only when a transfer cut by a fabric reset still runs in the config
+  master when the next request reaches the sample half, at least 9 sample
+  cycles after a reset of the minimum length. A sweep of fabric resets cutting
+  a partition read at 1 to 12 fabric cycles did not show either in a scratch
+  copy,
+- bit 1 of the RLS engine's negative saturation value, because an estimate
+  saturates only far outside the range of the gain and offset words, which
+  then clamp, and a difference of 2 in 2^31 does not reach the next update's
+  error term,
+- a window read granted during a memory test, because the window answers 0 in
+  the cycle of the request and the late second answer meets no request,
 - pair_offset loading every cycle, because the RLS engine registers it only in
   the cycle in which pair_ack is 1,
 - cmd_addr of the partition's command register loading every cycle, and
@@ -166,7 +265,10 @@ Second testbench
 
 dgm_extra_tb is a second testbench of dgm_top, run by the sign-off next to the
 main one for coverage and mutants. It drives the same AHB-Lite and TAP
-sequences and has four runs of 13 to 70 us of simulated time each.
+sequences and has four runs of 13 to 70 us of simulated time each. Its checks
+are also made by the main testbench's datapath, mbist and reload runs, so the
+figures in Mutants hold without it, and it stays as a second reading of the
+datapath document.
 
 ============ ================================================================
 run          checks
@@ -201,6 +303,6 @@ Changes that the second testbench does not reach:
 - fail flags of one memory test left set into the next (bist_clear never
   raised), because a test of working memory never fails and the design has
   no pin that injects a fault,
-- the channel clock gate held open, because the gated data registers then
-  also load during a disable, but every valid output after an enable comes
-  from new samples, and mrg_data is not specified while mrg_valid is 0.
+- the channel clock gate held open, because it checks mrg_data only where
+  mrg_valid is 1. The main testbench checks that mrg_data holds while a
+  channel is disabled.

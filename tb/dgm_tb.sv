@@ -256,6 +256,32 @@ module dgm_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // as tap_shift, but the scan leaves Shift after bit split - 1 and comes back through
+  // Exit1, Pause (pause_cycles more cycles) and Exit2
+  task automatic tap_shift_paused(input bit ir, input logic [63:0] data_in, input int length,
+                                  input int split, input int pause_cycles,
+                                  output logic [63:0] data_out);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (ir)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      if (i == split) begin
+        tap_step(1'b0, 1'b0, tdo);
+        repeat (pause_cycles) tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+      tap_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   // channel state expected by the bench
 
   chan_cfg_t cfg_now[N];
@@ -293,7 +319,7 @@ module dgm_tb;
 
   // stimulus
 
-  typedef enum int {GEN_IDLE, GEN_OVERLAP, GEN_RANDOM, GEN_CONSTANT, GEN_PULSE} gen_mode_t;
+  typedef enum int {GEN_IDLE, GEN_OVERLAP, GEN_RANDOM, GEN_CONSTANT, GEN_PULSE, GEN_WINDOW} gen_mode_t;
 
   gen_mode_t   gen_mode[N];
   int          gen_hg_gap[N];
@@ -363,6 +389,12 @@ module dgm_tb;
         value = gen_phase[chan] % 64;
         lg = (value >= 20 && value < 24) ? 3000 : 100 + (value & 7);
         hg = (value >= 20 && value < 24) ? 4095 : 900 + 8 * (value & 7);
+      end
+      // random HG from 40 below the overlap window to 40 above it, random LG
+      GEN_WINDOW: begin
+        hg = rand_range(cfg_now[chan].ovl_lo > 40 ? cfg_now[chan].ovl_lo - 40 : 0,
+                        cfg_now[chan].ovl_hi < 4055 ? cfg_now[chan].ovl_hi + 40 : 4095);
+        lg = int'(rand32() & 32'hFFF);
       end
       default: begin
       end
@@ -535,6 +567,22 @@ module dgm_tb;
     end
   endtask
 
+  // A disabled channel's clock gate stops its data registers, so its mrg_data holds from
+  // a few cycles after the disable until the enable (Channel datapath document, clock gate).
+  // The check starts once a reset has acted and the settings have said disabled for HOLD_AFTER
+  // cycles.
+  localparam int HOLD_AFTER = 20;
+
+  bit          hold_armed = 1'b0;
+  logic [15:0] held_data[N];
+
+  function automatic bit disabled_for(input int chan, input int cycles);
+    for (int k = cyc - cycles; k <= cyc; k++)
+      if (ring_a[chan][wrap(k)].enable || ring_b[chan][wrap(k)].enable)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // the sample clock's falling edge: take the outputs, check them, then drive the inputs
   always @(negedge clk_sample) begin
     int slot;
@@ -552,6 +600,10 @@ module dgm_tb;
         valid_count++;
       if (checking)
         check_channel(c, cyc);
+      if (hold_armed && disabled_for(c, HOLD_AFTER) && mrg_data[16*c +: 16] !== held_data[c])
+        fail($sformatf("channel %0d cycle %0d: mrg_data moved from %04h to %04h while the channel was disabled",
+                       c, cyc, held_data[c], mrg_data[16*c +: 16]));
+      held_data[c] = mrg_data[16*c +: 16];
     end
     for (int c = 0; c < N; c++) begin
       generate_sample(c, cyc, hgv, hg, lgv, lg);
@@ -782,6 +834,29 @@ module dgm_tb;
       fail($sformatf("IDCODE instruction reads %08h", out[31:0]));
   endtask
 
+  // scans through Pause-DR and Pause-IR
+  task automatic tap_check_paused();
+    logic [63:0] out;
+    logic [63:0] pattern;
+    tap_reset();
+    tap_shift_paused(1'b0, 64'd0, 32, 13, 3, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR reads %08h", out[31:0]));
+    tap_shift_paused(1'b1, {60'd0, IR_BYPASS}, 4, 2, 1, out);
+    if (out[3:0] !== 4'b0001)
+      fail($sformatf("instruction register through Pause-IR captured %b, expected 0001", out[3:0]));
+    pattern = 64'h0000_0001_9E3C_B5A7;
+    for (int split = 1; split < 33; split += 7) begin
+      tap_shift_paused(1'b0, pattern, 34, split, split % 3, out);
+      if (out[33:0] !== {pattern[32:0], 1'b0})
+        fail($sformatf("BYPASS paused after %0d bits returned %09h", split, out[33:0]));
+    end
+    tap_shift_paused(1'b1, {60'd0, IR_IDCODE}, 4, 3, 0, out);
+    tap_shift_paused(1'b0, 64'd0, 32, 31, 0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE paused before its last bit reads %08h", out[31:0]));
+  endtask
+
   // MBIST status: busy, done[4:0], fail[4:0]
   task automatic tap_mbist(input logic [10:0] write_value, output logic [10:0] status);
     logic [63:0] out;
@@ -863,6 +938,7 @@ module dgm_tb;
     rst_sample_n = 1'b1;
     rst_fabric_n = 1'b1;
     trst_n = 1'b1;
+    hold_armed = 1'b1;
     for (int c = 0; c < N; c++) begin
       cfg_now[c] = '{0, 0, 48'd0, 0, 0, 0, 0, 0};
       pair_log[c].delete();
@@ -1357,6 +1433,8 @@ module dgm_tb;
       fail($sformatf("channel %0d window is not frozen", chan));
     pointer = int'(word[15:8]);
     count = int'(word[24:16]);
+    if (pair_log[chan].size() + pair_dropped[chan] > 300 && count != 256)
+      fail($sformatf("channel %0d WINDOW pair count %0d after more than 300 pairs, expected 256", chan, count));
     if (count < rows)
       rows = count;
     for (int r = 0; r < rows; r++) begin
@@ -1425,6 +1503,113 @@ module dgm_tb;
     for (int c = 0; c < N; c++)
       check_deferred(c);
     $display("workload: %0d loads and %0d updates against the model", trace_loads, trace_updates);
+  endtask
+
+  // every channel's WINDOW pair count and write pointer against the pairs the bench saw
+  // around the read; the count holds at 256, and settings changes blur it by a few pairs
+  task automatic check_pair_counts(input string when, input int slack);
+    logic [31:0] word;
+    int low;
+    int high;
+    int count;
+    int pointer;
+    for (int c = 0; c < N; c++) begin
+      low = pair_log[c].size() + pair_dropped[c] - slack;
+      ahb_read(chan_reg(c, CH_WINDOW), word);
+      high = pair_log[c].size() + pair_dropped[c] + slack;
+      low = low > 256 ? 256 : low;
+      high = high > 256 ? 256 : high;
+      count = int'(word[24:16]);
+      pointer = int'(word[15:8]);
+      if (count < low || count > high)
+        fail($sformatf("channel %0d %s: WINDOW pair count %0d, expected %0d to %0d", c, when, count, low, high));
+      else if (count < 256 && pointer != count)
+        fail($sformatf("channel %0d %s: write pointer %0d after %0d pairs", c, when, pointer, count));
+    end
+  endtask
+
+  // overlap window and crossfade slope of every channel through the broadcast window
+  task automatic set_window_all(input int ovl_lo, input int ovl_hi, input int xf_scale);
+    for (int c = 0; c < N; c++) begin
+      change_begin(c);
+      cfg_now[c].ovl_lo = ovl_lo;
+      cfg_now[c].ovl_hi = ovl_hi;
+      cfg_now[c].xf_scale = xf_scale & 16'hFFFF;
+    end
+    for (int lc = 0; lc < CHANNELS; lc++) begin
+      ahb_write(part_base(-1) + 16'h0040 * 16'(lc + 1) + 16'(CH_OVERLAP), {4'd0, ovl_hi[11:0], 4'd0, ovl_lo[11:0]});
+      ahb_write(part_base(-1) + 16'h0040 * 16'(lc + 1) + 16'(CH_XFADE), {16'd0, xf_scale[15:0]});
+    end
+    for (int c = 0; c < N; c++)
+      change_end(c);
+  endtask
+
+  // Every channel with random HG around the overlap window, random LG, gaps in both streams
+  // (about 8% of HG and 12% of LG samples invalid) and coefficient rows of random taps over
+  // the whole range. Inputs run for a while with the channels disabled at delay 0. Then the
+  // crossfade slope is swept from 1 to 0xFFFF, each with a window sized to it, while every
+  // channel steps through delays whose taps cover delay-line entries 0 to 18.
+  task automatic run_datapath();
+    localparam int DELAYS[6] = '{0, 4, 8, 12, 15, 2};
+    int scales[$];
+    int spread;
+    int low;
+    logic [47:0] row_value;
+    reset_all();
+    for (int row = 0; row < 8; row++) begin
+      row_value = (row == 7) ? {12'h800, 12'h800, 12'h7FF, 12'h800} : {16'(rand32()), rand32()};
+      for (int p = 0; p < 4; p++)
+        coef_table[p][row] = row_value;
+      reg_coef_row(-1, row, row_value);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int lc = 0; lc < CHANNELS; lc++) begin
+        gain_table_gain[p][0][lc] = 16'h0E37;
+        gain_table_offset[p][0][lc] = 16'hFF90;
+        reg_gain_entry(p, 0, lc, gain_table_gain[p][0][lc], gain_table_offset[p][0][lc]);
+      end
+    for (int p = 0; p < 4; p++)
+      set_bias_step(p, 0);
+    for (int c = 0; c < N; c++) begin
+      gen_mode[c] = GEN_WINDOW;
+      gen_hg_gap[c] = 20;
+      gen_lg_gap[c] = 30;
+      set_delay_phase(c, 0, c % 8);
+    end
+    set_window_all(100, 4000, 17);
+    for (int c = 0; c < N; c++)
+      checked[c] = 1'b1;
+    checking = 1'b1;
+
+    // inputs on disabled channels: no pairs, and the outputs hold
+    wait_sample(300);
+    check_pair_counts("while disabled", 0);
+    for (int c = 0; c < N; c++)
+      set_enable(c, 1'b1);
+    check_pair_counts("with fewer than 256 pairs", 48);
+
+    scales = '{1, 3, 17, 19, 37, 45, 83, 129, 171, 255, 257, 341, 683, 1023, 2047, 4097,
+               16'h5555, 16'hAAAA, 16'hFFFF, 16'h8001};
+    for (int k = 0; k < 6; k++)
+      scales.push_back(rand_range(2, 16'hFFFF));
+    foreach (scales[i]) begin
+      if (i % 4 == 0 && i > 0)
+        for (int c = 0; c < N; c++)
+          set_delay_phase(c, DELAYS[(i / 4 + c) % 6], c % 8);
+      spread = scales[i] < 17 ? 3900 : 65535 / scales[i] + 40;
+      if (spread > 3900)
+        spread = 3900;
+      low = rand_range(20, 3995 - spread);
+      set_window_all(low, low + spread, scales[i]);
+      wait_sample(scales[i] < 1024 ? 300 : 120);
+    end
+    check_pair_counts("after more than 256 pairs", 0);
+    wait_sample(400);
+    check_pair_counts("long after 256 pairs", 0);
+
+    // no load pending or in flight once the settings are in
+    for (int c = 0; c < N; c++)
+      ahb_expect(chan_reg(c, CH_STATUS), 32'd0, 32'h0000_0060);
   endtask
 
   task automatic run_enable();
@@ -1496,12 +1681,9 @@ module dgm_tb;
     wait_sample(60);
 
     // gaps in each stream
-    gen_hg_gap[0] = 40;
-    if (N > 1)
-      gen_lg_gap[1] = 30;
-    if (N > 2) begin
-      gen_hg_gap[2] = 20;
-      gen_lg_gap[2] = 20;
+    for (int c = 0; c < N; c++) begin
+      gen_hg_gap[c] = (c % 3 == 1) ? 0 : 40 - 20 * int'(c % 3 == 2);
+      gen_lg_gap[c] = (c % 3 == 0) ? 0 : 30 - 10 * int'(c % 3 == 2);
     end
     wait_sample(300);
     for (int c = 0; c < N; c++) begin
@@ -1629,6 +1811,48 @@ module dgm_tb;
         fail($sformatf("channel %0d gain-table row 25 reads %08h, the last working values were %04h %04h", c,
                        word, seq_offset[c][$], seq_gain[c][$]));
     end
+
+    // Register accesses of u_part3's gain-table rows out of use while its channels' write-backs
+    // run. The transfer period drifts against the write-back slots, so some accesses meet a
+    // write-back cycle. Consecutive accesses go to different rows, so a read that returns the
+    // previous read's data also shows. The trace is not read again.
+    for (int c = 0; c < N; c++)
+      reg_window_freeze(c, 1'b0);
+    wait_sample(100);
+    gain_table_accesses(180);
+  endtask
+
+  task automatic gain_table_accesses(input int accesses);
+    localparam int ROWS[3] = '{40, 45, 50};
+    logic [31:0] entries[6];
+    logic [31:0] word;
+    logic [15:0] address;
+    int count_before;
+    int count_after;
+    int pointer;
+    int e;
+    for (int i = 0; i < 3 * CHANNELS; i++) begin
+      entries[i] = rand32();
+      ahb_write(part_base(3) + 16'h1000 + 16'(8 * ROWS[i % 3] + 4 * (i / 3)), entries[i]);
+    end
+    reg_trace_state(pointer, count_before);
+    for (int k = 0; k < accesses; k++) begin
+      e = k % (3 * CHANNELS);
+      address = part_base(3) + 16'h1000 + 16'(8 * ROWS[e % 3] + 4 * (e / 3));
+      if (k % 5 == 4) begin
+        entries[e] = rand32();
+        ahb_write(address, entries[e]);
+      end else begin
+        ahb_read(address, word);
+        if (word !== entries[e])
+          fail($sformatf("u_part3 gain-table row %0d entry %0d reads %08h, expected %08h", ROWS[e % 3], e / 3,
+                         word, entries[e]));
+      end
+    end
+    reg_trace_state(pointer, count_after);
+    if (((count_after - count_before) & 16'hFFFF) < accesses / 3)
+      fail($sformatf("only %0d engine updates while the gain table was accessed",
+                     (count_after - count_before) & 16'hFFFF));
   endtask
 
   task automatic run_frozen();
@@ -1685,27 +1909,130 @@ module dgm_tb;
     wait_sample(40);
   endtask
 
+  // Seed-table accesses with trace writes between them, which end without effect, while
+  // the engine is halted. Then a memory test of the RLS controller alone, during which
+  // seed and trace accesses are answered with 0. Its start clears that controller's flags,
+  // and the partitions' controllers keep the results of the test before.
+  task automatic seed_port_and_test();
+    localparam logic [15:0] SEED = 16'h0400;
+    localparam logic [15:0] TRACE = 16'h0800;
+    logic [10:0] status;
+    logic [31:0] word;
+    int waited;
+    ahb_write(SEED + 16'd20, 32'h0000_1234);
+    ahb_write(SEED + 16'd24, 32'h0000_A5C3);
+    ahb_expect(SEED + 16'd20, 32'h0000_1234);
+    ahb_write(TRACE + 16'd8, 32'hDEAD_BEEF);
+    ahb_expect(SEED + 16'd24, 32'h0000_A5C3);
+    ahb_write(TRACE + 16'd12, 32'h0BAD_F00D);
+    ahb_write(SEED + 16'd28, 32'h0000_7E81);
+    ahb_expect(SEED + 16'd28, 32'h0000_7E81);
+    ahb_expect(SEED + 16'd20, 32'h0000_1234);
+
+    tap_mbist(11'h021, status);
+    waited = 0;
+    do begin
+      ahb_read(TOP_STATUS, word);
+      waited++;
+    end while (!word[2] && waited < 50);
+    if (!word[2])
+      fail("bist_busy never set after the start of the RLS memory test");
+    ahb_expect(SEED + 16'd20, 32'h0000_0000);
+    ahb_write(SEED + 16'd32, 32'h0000_3C3C);
+    ahb_expect(SEED + 16'd24, 32'h0000_0000);
+    ahb_expect(TRACE + 16'd4, 32'h0000_0000);
+    ahb_expect(TOP_STATUS, 32'h0000_0F07, 32'h001F_1F07);
+    repeat (460) @(posedge tck);
+    tap_mbist(11'h000, status);
+    if (status !== {5'b00000, 5'b11111, 1'b0})
+      fail($sformatf("RLS memory test status busy %b done %b fail %b, expected 0, 11111, 00000", status[0],
+                     status[5:1], status[10:6]));
+    ahb_expect(TOP_STATUS, 32'h0000_1F03, 32'h001F_1F07);
+
+    // the test leaves zeros, and the seed table is served again
+    ahb_expect(SEED + 16'd32, 32'h0000_0000);
+    ahb_expect(SEED + 16'd20, 32'h0000_0000);
+    ahb_write(SEED + 16'd20, 32'h0000_4321);
+    ahb_expect(SEED + 16'd20, 32'h0000_4321);
+    ahb_write(TRACE + 16'd8, 32'hDEAD_BEEF);
+    ahb_expect(SEED + 16'd20, 32'h0000_4321);
+  endtask
+
+  int tck_cycles = 0;
+
+  always @(posedge tck)
+    tck_cycles <= tck_cycles + 1;
+
   task automatic run_mbist();
     logic [10:0] status;
     logic [31:0] word;
     int pointer;
     int count;
     int count_later;
+    int origin;
+    int waited;
+    int reads;
+    int part;
     bit tables_invalid;
     bring_up(1'b1);
     tap_check_basic();
+    tap_check_paused();
     lambda_m = 6;
     wb_on = 1'b0;
     reg_top_control(1'b1, 1'b0, lambda_m, 1'b0);
     wait_sample(200);
 
-    // every controller, started from the TAP while the channels run
+    // every controller, started from the TAP while the channels run, with the windows frozen
+    // so that the register port may read them
+    for (int c = 0; c < N; c++)
+      reg_window_freeze(c, 1'b1);
     tap_mbist(11'h03F, status);
-    repeat (450) @(posedge tck);
+    origin = tck_cycles;
+    waited = 0;
+    do begin
+      ahb_read(TOP_STATUS, word);
+      waited++;
+    end while (!word[2] && waited < 50);
+    if (!word[2])
+      fail("bist_busy never set after the start of the memory test");
+
+    // table and window reads during the test return 0
+    reads = 0;
+    while (tck_cycles < origin + 320) begin
+      part = reads % 4;
+      case ((reads / 4) % 3)
+        0: ahb_read(part_base(part) + 16'h0800 + 16'(8 * (reads % 8)), word);
+        1: ahb_read(part_base(part) + 16'h1000 + 16'(8 * (reads % 8)), word);
+        default: reg_window_read(part * CHANNELS + (reads / 12) % CHANNELS, (7 * reads) % 256, word);
+      endcase
+      if (word !== 32'd0)
+        fail($sformatf("read %0d of u_part%0d's tables during the memory test returned %08h", reads, part, word));
+      reads++;
+    end
+
+    // March C- takes 2560 operations a macro, about 430 TCK cycles
+    tap_mbist(11'h000, status);
+    if (status[0] !== 1'b1 || status[5:1] !== 5'b00000)
+      fail($sformatf("memory test status busy %b done %b 340 TCK cycles after the start, expected 1, 00000",
+                     status[0], status[5:1]));
+    while (tck_cycles < origin + 450)
+      @(posedge tck);
     tap_mbist(11'h000, status);
     if (status !== {5'b00000, 5'b11111, 1'b0})
       fail($sformatf("MBIST status busy %b done %b fail %b, expected 0, 11111, 00000", status[0],
                      status[5:1], status[10:6]));
+
+    // the test leaves its background, 0, in every table and window
+    for (int p = 0; p < 4; p++) begin
+      ahb_expect(part_base(p) + 16'h0800 + 16'(8 * 3), 32'd0);
+      ahb_expect(part_base(p) + 16'h0804 + 16'(8 * 3), 32'd0);
+      ahb_expect(part_base(p) + 16'h1000 + 16'(8 * 1), 32'd0);
+      reg_window_read(p * CHANNELS, 7, word);
+      if (word !== 32'd0)
+        fail($sformatf("window row 7 of channel %0d reads %08h after the memory test", p * CHANNELS, word));
+    end
+    for (int c = 0; c < N; c++)
+      reg_window_freeze(c, 1'b0);
     reg_top_status(tables_invalid);
     if (!tables_invalid)
       fail("tables not marked invalid after the memory test");
@@ -1719,6 +2046,7 @@ module dgm_tb;
     ahb_read(16'h0400 + 16'd8, word);
     if (word !== 32'd0)
       fail($sformatf("seed row 2 reads %08h after the memory test, expected 0", word));
+    seed_port_and_test();
 
     // recovery: tables reloaded, rows in use rewritten, tables marked valid
     load_tables(1'b1);
@@ -1813,6 +2141,53 @@ module dgm_tb;
     ahb_expect_error(1'b1, 16'h7FFC);
     ahb_expect(TOP_CTRL, 32'h0000_0080);
     coef_write_at_test_end();
+    test_mode_read();
+  endtask
+
+  // In test mode the clock muxes give every register tck, the bus half included, and the
+  // reset pins act directly. A read of ID with the bus driven on tck must then complete.
+  // The channel clock gates open, so the check of held outputs stops here.
+  task automatic test_mode_read();
+    int waited;
+    logic [31:0] data;
+    bit error;
+    hold_armed = 1'b0;
+    checking = 1'b0;
+    test_mode = 1'b1;
+    rst_sample_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    ahb_idle();
+    repeat (3) @(negedge tck);
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    repeat (4) @(negedge tck);
+
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = TOP_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    waited = 0;
+    do begin
+      @(posedge tck);
+      waited++;
+    end while (!ahb_hreadyout && waited < 200);
+    @(negedge tck);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    waited = 0;
+    do begin
+      @(posedge tck);
+      waited++;
+    end while (!ahb_hreadyout && waited < 200);
+    data = ahb_hrdata;
+    error = ahb_hresp;
+    if (waited >= 200)
+      fail("a read of ID in test mode never ended");
+    else if (error || data !== {16'h4447, 8'h01, 8'(N)})
+      fail($sformatf("a read of ID in test mode gave %08h, ERROR %0d", data, error));
+    @(negedge tck);
+    test_mode = 1'b0;
   endtask
 
   // A coefficient row write that meets the end of a memory test. Both channels of u_part0
@@ -2094,6 +2469,7 @@ module dgm_tb;
     case (test_name)
       "vectors": run_vectors();
       "smoke": run_smoke();
+      "datapath": run_datapath();
       "workload": run_workload();
       "enable": run_enable();
       "bringup": run_bringup();
