@@ -243,7 +243,7 @@ comma := ,
 FRONT_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # levels that have routed once and must route in CI
-CI_ROUTED_LEVELS := dgm_part
+CI_ROUTED_LEVELS := dgm_part dgm_top
 
 ci: ci-front ci-flow ci-equiv ci-route ci-early ci-layout ci-floorplan
 

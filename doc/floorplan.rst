@@ -56,49 +56,60 @@ Top outline
 -----------
 
 The four partitions stand in a row, u_part0 at the west, all in R0, with
-channels of 40 um between them and side margins of 108 um, so the die is
-4080.00 um wide. A south strip of 45.36 um holds the I/O registers and a north
-strip of 264.60 um holds the RLS engine, its seed table and trace (both R0
-against the north edge, pins facing the logic, centred at a quarter and three
-quarters of the die width, see runs/013), the bridge, config master,
-MBIST controllers and TAP. The die is 4080.00 um by 1712.34 um (453 rows,
-2.38:1, 6.986 mm2). All the height that the 7 mm2 ceiling leaves above the
-partitions goes to the north strip, since a taller die could not reach 2.5:1
-anyway. The floorplan stage reports 87% utilization with the partitions
-counted whole.
+channels of 40 um between them. The west margin carries u_part0's data nets
+as a channel does and is 40 um wide; the east margin carries no net and is
+20 um wide. Neither margin nor any channel holds logic, so the die is
+3,924.00 um wide. A south strip of 68.04 um (18 rows) holds the I/O
+registers, and the die height follows from the 7 mm2 ceiling: 1,780.38 um
+(471 rows, 6.986 mm2), which leaves the north strip 309.96 um. The north
+strip holds the RLS engine, its seed table and trace (both R0 against the
+north edge, pins facing the logic, centred at a quarter and three quarters
+of the die width, see runs/013), the bridge, config master, MBIST
+controllers and TAP. The floorplan stage reports 87% utilization with the
+partitions counted whole.
+
+The outline is 2.20:1, against about 2.5:1 asked. The partitions' row fixes
+the width near 3.9 mm, and at 2.5:1 and that width the north strip would be
+about 120 um high, less than half of what its nets need (runs/015 counts
+them). All the height that the area ceiling leaves goes to the strips
+instead.
 
 The south edge carries each partition's data pins, channel by channel in the
-order above from west to east, centred below the channel or margin west of
-that partition, with clk_sample at the centre. The AHB, TAP, scan,
-test_mode, clk_fabric, tck and reset pins are on the north edge. The AHB pins,
-with clk_fabric and rst_fabric_n, start 20 um east of the seed table, and the
-TAP pins, with tck and trst_n, end 20 um west of the trace, so that the AHB
-slave and the TAP are placed behind their pins.
+order above from west to east, centred below the channel west of that
+partition, with clk_sample below the central channel. u_part0's group,
+which below its 40 um margin would meet the die's west edge, is centred so
+that its I/O block keeps the same 48 um of room for buffers on its west side
+as the other blocks have on both sides. The AHB, TAP, scan, test_mode, clk_fabric, tck and reset
+pins are on the north edge. The AHB pins, with clk_fabric and rst_fabric_n,
+end 20 um west of the seed table, and the TAP pins, with tck and trst_n,
+start 20 um east of the trace, so that the AHB slave and the TAP are placed
+behind their pins.
 
 The 86 I/O registers of a partition (gen_io[p].u_io_regs) are fixed by the
-floorplan in a block of eleven rows and eight columns of the south strip,
-centred on that partition's pins. They fill the block column by column in
-pin order, so the south pins, the registers and the partition's data pins on
-its west edge all run in the same order. build/dgm_top/io_registers.txt lists
+floorplan in a block of 17 rows and six columns of the south strip, centred
+on that partition's pins. They fill the block column by column in pin
+order, so the south pins, the registers and the partition's data pins on its
+west edge all run in the same order. build/dgm_top/io_registers.txt lists
 each pin's register and place.
 
+Beside the partitions, and one row beyond them, rows stand only where cells
+must: in the central channel, for the sample clock and reset trunks, and in
+the band of the partitions' data pins (y 173.88 to 801.36 um) in the west
+margin and the channels, for the antenna diodes at those pins. Every row
+needs supply vias, and rows elsewhere would break the upright tracks that
+the margins and channels exist for. The margins and channels are placement
+blockages until the route stage, which clears them before it places the
+diodes.
+
 The top's own logic, about 620,000 um2 with the scan registers, is placed in
-the north strip and both side margins at a target density of 0.80. At 0.72
-the margins took 120,000 um2 of it, and its 640 nets to the north strip
-overflowed the margins' 108 um at global route; at 0.80 they take half of
-that. The south strip is a placement blockage of 20% density, except for
-the I/O blocks and 48 um beside each, which the tree of the I/O registers
-needs. The placement stage buffers the ports before its first global
-placement, and each I/O register keeps a gap of 2.88 um on its east side,
-where the placer puts its port buffer, so that the strip's few horizontal
-tracks are not spent between pin, buffer and register. After placement the
-cells take 68% of the north strip's room (its area less the SRAMs and their
-keep-outs), 19% to 25% of the side margins and 15% of the south strip. At
-the first trial's density of 0.62 the placer spread the RLS engine over the
-whole die, with multiplier C in the south-west corner 1.4 mm from its
-operands. The two rows above each partition stay empty. They were kept out
-for an earlier grid whose straps stopped short of the partitions; the trunks
-now cross them, so they could hold cells.
+the north strip at a target density of 0.85; global route leaves no gcell
+edge short at 0.82 and 0.88 either (runs/015). The south strip is a
+placement blockage of 20% density, except for the I/O blocks and 48 um
+beside each, which the tree of the I/O registers needs. The placement stage
+buffers the ports before its first global placement, and each I/O register
+keeps a gap of 2.88 um on its east side, where the placer puts its port
+buffer, so that the strip's horizontal tracks are not spent between pin,
+buffer and register. The two rows above each partition stay empty.
 
 Sample reset trunk
 ------------------
@@ -133,9 +144,9 @@ tree in the north strip.
 Sample clock trunk
 ------------------
 
-The clk_sample pin is at the centre of the south edge, and the sample clock
-mux (u_clock_mux_sample) is fixed in the top row of the south strip, 12 um
-west of the pin and over the I/O block there. It clocks the I/O registers,
+The clk_sample pin is on the south edge below the central channel, and the
+sample clock mux (u_clock_mux_sample) is fixed in the top row of the south
+strip, 12 um west of the pin and over the I/O block there. It clocks the I/O registers,
 whose tree stays in the south strip. A trunk of fixed sg13g2_buf_8 cells
 carries clk_sample from the pin up the central channel, 12 um east of the
 reset trunk, to a copy of the mux in the north strip, which takes tck and
@@ -153,11 +164,15 @@ mux copy                     beside the last buffer (clk_trunk_mux)
 
 The copy drives clk_sample_north, which carries every other sink of the
 clock: the north strip's registers, the SRAMs and the partitions' clock
-pins. The clock-tree stage builds a tree on each mux output. Because the
-north strip's tree starts behind the trunk, the I/O registers are clocked
-1.6 ns later than their own tree would, which the tree builder makes as
-skew. As with the reset trunk, each buffer takes only its own site out of
-the channel's blockage, and the trunk's nets are kept from repair. The mux
+pins. Because the north strip's tree starts behind the trunk, the I/O
+registers' clock passes a chain of twelve sg13g2_buf_8 behind the south mux,
+placed freely between the mux and the registers, so that both trees start
+about equally late at every corner; the clock-tree stage builds a tree on
+clk_sample_north and on clk_sample_io, the chain's output. Asking the tree
+builder for the latency instead left the I/O registers 0.6 ns or more ahead
+of the mean arrival that the port budgets count from (runs/017). As with the
+reset trunk, each trunk buffer takes only its own site out of the channel's
+blockage, and the nets of the trunk and the chain are kept from repair. The mux
 copy stands at the trunk's top rather than at its root, because a tree
 built on one mux output would take the trunk for one more leaf of the I/O
 registers, 3.2 ns ahead of the north strip.
@@ -181,16 +196,26 @@ carries nothing but supply, so it takes the vertical run. A TopMetal2 trunk
 of 9 um lies over every partition strap, with a via array along the whole
 overlap, so the trunks alternate VDD and VSS every 15 um (60% of the layer).
 The channels and side margins carry trunks on the same 15 um pattern, and
-every trunk runs from the south edge to the north buses. The rails of both
-strips, and the Metal5 straps over the two SRAMs, take via stacks wherever a
-trunk of their net crosses them.
+every trunk runs from the south edge to the north buses.
+
+The rails reach the trunks only through TopMetal1 straps of 3 um, drawn
+under a trunk and joined to it along their length: one under every third
+trunk across each strip, so that VDD and VSS alternate every 45 um, and one
+under every trunk over a column of rows beside the partitions. Via stacks
+from Metal1 to TopMetal1 stand only under these straps. A stack under every
+9 um trunk, as first drawn, broke 60% of the upright tracks of the strips
+and channels at every row and overflowed global route (runs/015); the straps
+break about 7%. A rail carries at most 45 um of its row's current to a strap
+of its net, which at the top's power density drops well under 0.1% of the
+supply. The Metal5 straps over the two SRAMs take via stacks where a trunk of
+their net crosses them.
 
 Along the north edge, a VDD bus of 30 um lies 5.67 um inside the die edge,
 and a VSS bus of 30 um lies 5 um below it. The VSS trunks end in the VSS bus.
 The VDD trunks end 5 um below the VSS bus and reach the VDD bus over
-TopMetal1 straps of their own width, which also feed the rails under the
-buses. Under every VSS trunk a TopMetal1 strap likewise runs from the VSS bus
-to the die edge. The five taps of each rail sit on its bus, at the centres
+TopMetal1 straps of 3 um, which also feed the rails under the buses. Under
+every VSS trunk a TopMetal1 strap likewise runs from the VSS bus to the die
+edge. The five taps of each rail sit on its bus, at the centres
 of five equal parts of the edge. The rails along the north and south die
 edges lie half outside the die, so the TopMetal1 straps at both edges reach
 0.9 um beyond it to enclose the rails' vias.
@@ -256,11 +281,19 @@ placement, the registers of a level are ordered in horizontal strips from the
 north edge and cut into 16 equal chains. Each partition segment ends in a
 lockup latch (sg13g2_dllrq_1) before scan_out. At the top each chain runs from
 scan_in through a first segment, a lockup latch, u_part0 to u_part3, and a
-last segment of rising-edge tck registers, with a lockup latch at every change
-of clock tree. The tck, clk_fabric and clk_sample registers count as separate
-trees, although test mode puts tck on all of them. The first segments take
-the falling-edge tree first, so the TAP's tap_tdo register leads chain 0 and
-stands ahead of every rising-edge register.
+last segment of four north-strip registers, the 64 nearest the scan_out pins,
+with a lockup latch at every change of clock tree. The tck, clk_fabric and
+clk_sample registers count as separate trees, although test mode puts tck on
+all of them. The TAP's 75 registers, clocked straight from the tck pin, go
+back to their plain flops and stay out of the chains (see the test document).
+
+In the scan modes tck reaches the I/O registers, the north strip and the
+partitions through the sample clock muxes, the fabric registers through the
+fabric clock mux and the TAP directly. The clock-tree stage builds the trees
+behind the muxes first and then the tree from the tck pin, and in up to three
+rounds measures each group's mean tck arrival and asks the tree for the
+offset, until every group lies within 0.1 ns of the others. The stage prints
+the spread of tck arrival over every register at both corners.
 
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so that it feeds nothing but that stage. No chain end, cut or lockup

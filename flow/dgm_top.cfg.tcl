@@ -61,7 +61,6 @@ set strap_step 3
 set bus_height 30.0
 set bus_space 5.0
 set jumper_overlap 10.0
-set edge_overhang 0.9
 set tap_count 5
 set tap_width 30.0
 set ir_drop_limit_pct 1.0
@@ -97,19 +96,18 @@ set reset_leaf_gap 8.0
 set sample_clock_mux {u_clock_mux_sample*}
 set clock_trunk_cell sg13g2_buf_8
 set clock_trunk_offset 12.0
-set clock_trunk_nets {clk_sample_north}
+set clock_trunk_nets {clk_sample_north clk_sample_io}
+# The i/o registers' clock passes through a chain of the trunk's buffers
+# beside the mux. Six (as many as the trunk) left them 0.61 ns ahead of the
+# mean at the slow corner, and asking the tree builder for the difference
+# did not converge (runs/017); each buffer adds about 0.1 ns.
+set io_clock_buffers 12
 set clock_trunk_pattern clk_trunk_*
 
 # clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set sram_clock_lead 0.5
-# The i/o registers' tree starts at the mux while the north strip's is
-# behind the trunk, so they are clocked later than their own tree would,
-# built as skew (a quarter of the period at most).
-set clock_pin_delays {
-  gen_io*u_io_regs* 1.6
-}
 # tck behind each mux and at the TAP: rounds of the tree and the offset of
 # a group's mean that it accepts
 set test_clock_rounds 3
@@ -142,5 +140,5 @@ set peak_activity 0.25
 set supply_volts 1.08
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_power_w 0.0002
-set clock_mux_patterns {u_clock_mux_*}
+set clock_mux_patterns {u_clock_mux_* clk_trunk_mux clk_io_delay_*}
 set partition_power_w 0.062

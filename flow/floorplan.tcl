@@ -359,6 +359,15 @@ if {$level eq "dgm_top"} {
     odb::dbRow_destroy $row
     incr removed
   }
+
+  # The rails of the first and last rows would lie half outside the die, so
+  # those rows go and every rail stays inside.
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == [dbu $die_height]} {
+      odb::dbRow_destroy $row
+    }
+  }
   puts [format "rows beside the partitions: %d removed, kept in the central channel and beside the data pins (y %.2f to %.2f um)" \
     $removed $band_y0 $band_y1]
   foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
@@ -391,6 +400,16 @@ if {$level eq "dgm_top"} {
     lappend partition_pins $names
     set gap [expr {$p == 0 ? $west_margin : $channel_width}]
     set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
+
+    # u_part0's group keeps on its west side the room for buffers that the
+    # other groups have on both sides, rather than meeting the die's edge
+    if {$p == 0} {
+      set io_rows [expr {int(($south_strip - $partition_halo) / $row_height) - 1}]
+      set widths [lmap name $names {um [[[port_register $name] getMaster] getWidth]}]
+      set block_width [expr {ceil([llength $names] / double($io_rows)) * ([tcl::mathfunc::max {*}$widths] + $port_buffer_gap)}]
+      set west_center [expr {max($center, $port_buffer_room + $block_width / 2.0)}]
+      set center $west_center
+    }
     set pitch 0.96
     set x [snap_down [expr {max($corner_keepout, $center - $pitch * ([llength $names] - 1) / 2.0)}] 0.48]
     foreach name $names {
@@ -421,7 +440,7 @@ if {$level eq "dgm_top"} {
     -exclude left:* -exclude right:* -exclude bottom:*
 
   # i/o registers in the south strip, columns of them west to east in pin order
-  set io_rows [expr {int(($south_strip - $partition_halo) / $row_height)}]
+  set io_rows [expr {int(($south_strip - $partition_halo) / $row_height) - 1}]
   set io_file [open $build/io_registers.txt w]
   set io_blocks {}
   for {set p 0} {$p < $partition_count} {incr p} {
@@ -433,14 +452,14 @@ if {$level eq "dgm_top"} {
     set column_width [expr {[tcl::mathfunc::max {*}[lmap item $registers {um [[[lindex $item 1] getMaster] getWidth]}]] + $port_buffer_gap}]
     set columns [expr {int(ceil([llength $registers] / double($io_rows)))}]
     set gap [expr {$p == 0 ? $west_margin : $channel_width}]
-    set center [expr {[lindex $partition_x $p] - $gap / 2.0}]
+    set center [expr {$p == 0 ? $west_center : [lindex $partition_x $p] - $gap / 2.0}]
     set x0 [snap_down [expr {max(0.0, $center - $columns * $column_width / 2.0)}] $site_width]
     lappend io_blocks [list $x0 [expr {$x0 + $columns * $column_width}]]
     set k 0
     foreach item $registers {
       lassign $item name inst
       set x [expr {$x0 + ($k / $io_rows) * $column_width}]
-      set row [expr {$k % $io_rows}]
+      set row [expr {$k % $io_rows + 1}]
       $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
       $inst setLocation [dbu $x] [dbu [expr {$row * $row_height}]]
       $inst setPlacementStatus FIRM

@@ -87,7 +87,16 @@ proc add_taps {net_name} {
   return $taps
 }
 
+# the top's supply pins are the taps alone: the pins that the rails get
+# where they meet the die edge go
 if {$level eq "dgm_top"} {
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
   set tap_file [open $build/taps.txt w]
   foreach net_name {VDD VSS} {
     foreach tap [add_taps $net_name] {

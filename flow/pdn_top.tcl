@@ -74,7 +74,8 @@ draw_box VSS TopMetal2 0 $vss_bus_y0 $die_width $vss_bus_y1
 # strips: the rows above and below the partitions
 set partition_boxes [lmap inst [insts_of_master dgm_part] {$inst getBBox}]
 set south_top [um [[lindex $partition_boxes 0] yMin]]
-set north_bottom [expr {[um [[lindex $partition_boxes 0] yMax]] + $partition_halo}]
+set north_top [um [[lindex $partition_boxes 0] yMax]]
+set north_bottom [expr {$north_top + $partition_halo}]
 
 # rows beside the partitions: the columns that keep rows, each with its
 # x extent and the y extent of its rows
@@ -94,8 +95,8 @@ foreach row [$block getRows] {
 set columns [lsort [array names column_rows]]
 
 # Trunks, with TopMetal1 under them at the die edges and under both buses.
-# The edge rails lie half outside the die: these straps reach past it, like
-# the rails, far enough to enclose the rails' vias. A strap under every
+# The rows along the die edges are left out, so every rail and strap stays
+# inside the die. A strap under every
 # strap_step-th trunk crosses each strip, so that the two nets alternate
 # along it, and every trunk over a column with rows has one over the column.
 set strap_half [expr {$strap_width / 2.0}]
@@ -109,22 +110,22 @@ foreach trunk $trunks {
   set s1 [expr {$x + $strap_half}]
   if {$net_name eq "VSS"} {
     draw_box VSS TopMetal2 $x0 0 $x1 [expr {$vss_bus_y0 + $bus_space}]
-    draw_box VSS TopMetal1 $s0 [expr {$vss_bus_y0 - $jumper_overlap}] $s1 [expr {$die_height + $edge_overhang}]
+    draw_box VSS TopMetal1 $s0 [expr {$vss_bus_y0 - $jumper_overlap}] $s1 $die_height
   } else {
     draw_box VDD TopMetal2 $x0 0 $x1 $vdd_trunk_top
-    draw_box VDD TopMetal1 $s0 [expr {$vdd_trunk_top - $jumper_overlap}] $s1 [expr {$die_height + $edge_overhang}]
+    draw_box VDD TopMetal1 $s0 [expr {$vdd_trunk_top - $jumper_overlap}] $s1 $die_height
   }
   if {$index % $strap_step == 0} {
-    draw_box $net_name TopMetal1 $s0 [expr {-$edge_overhang}] $s1 $south_top
-    draw_box $net_name TopMetal1 $s0 $north_bottom $s1 [expr {$die_height + $edge_overhang}]
+    draw_box $net_name TopMetal1 $s0 0 $s1 $south_top
+    draw_box $net_name TopMetal1 $s0 $north_top $s1 $die_height
   } else {
-    draw_box $net_name TopMetal1 $s0 [expr {-$edge_overhang}] $s1 [expr {2 * $row_height + 1.0}]
+    draw_box $net_name TopMetal1 $s0 0 $s1 [expr {2 * $row_height + 1.0}]
   }
   foreach column $columns {
     lassign $column c0 c1
     if {$s0 >= $c0 && $s1 <= $c1} {
       lassign $column_rows($column) r0 r1
-      draw_box $net_name TopMetal1 $s0 [expr {max(-$edge_overhang, $r0 - $row_height)}] $s1 [expr {$r1 + $row_height}]
+      draw_box $net_name TopMetal1 $s0 [expr {max(0.0, $r0 - $row_height)}] $s1 [expr {$r1 + $row_height}]
       lappend column_nets "$column $net_name"
     }
   }

@@ -235,9 +235,34 @@ if {$level eq "dgm_top"} {
   clear_site $mux_copy
   lappend clock_nets [drive_with $previous clk_trunk_net_[expr {$steps + 1}] [list [$mux_copy findITerm A0]]]
   drive_with $mux_copy [lindex $clock_trunk_nets 0] $north_loads
+
+  # The i/o registers' clock passes through a chain of the trunk's buffers,
+  # so that their tree starts about as late as the north strip's at every
+  # corner. Without it the tree builder left the i/o registers 1.1 ns ahead
+  # of the mean at the slow corner, and hold repair put delay cells on every
+  # merged output (runs/017). The placer puts the chain between the mux and
+  # the registers.
+  set io_loads {}
+  foreach iterm [$south_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend io_loads $iterm
+    }
+  }
+  set delays {}
+  for {set k 0} {$k < $io_clock_buffers} {incr k} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clk_io_delay_$k]
+    $buffer setLocation [dbu $mux_x] [dbu [expr {($clock_row - 1) * $row_height}]]
+    $buffer setPlacementStatus PLACED
+    lappend delays $buffer
+  }
+  drive_with [lindex $delays end] [lindex $clock_trunk_nets 1] $io_loads
+  [[lindex $delays 0] findITerm A] connect $south_net
+  for {set k 1} {$k < $io_clock_buffers} {incr k} {
+    lappend clock_nets [drive_with [lindex $delays [expr {$k - 1}]] clk_io_delay_net_$k [list [[lindex $delays $k] findITerm A]]]
+  }
   set_dont_touch $clock_nets
-  puts [format "sample clock: mux at (%.2f, %.2f), %d loads in the south strip, %d through a trunk of %d buffers" \
-    $mux_x [expr {$clock_row * $row_height}] [expr {[llength [$south_net getITerms]] - 1}] [llength $north_loads] [expr {$steps + 1}]]
+  puts [format "sample clock: mux at (%.2f, %.2f), %d loads in the south strip behind %d buffers, %d through a trunk of %d buffers" \
+    $mux_x [expr {$clock_row * $row_height}] [llength $io_loads] [llength $delays] [llength $north_loads] [expr {$steps + 1}]]
 }
 
 # first placement, for the chain order

@@ -14,13 +14,15 @@ foreach {layer adjustment} $route_layer_adjustments {
 # beside each of its inputs and beside each gate that one of its outputs
 # drives.
 if {[llength $block_masters]} {
-  # The channels' placement blockages have served: the diodes at the
-  # partitions' data pins go into the channels' rows beside the pins.
+  # The diodes at the partitions' data pins go into the channels' rows
+  # beside the pins: the channels' placement blockages stand aside while
+  # the diodes are legalized, and return once they are fixed, so that no
+  # repair buffer enters a channel.
   set block_boxes [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $block_masters} continue
     $inst getBBox
   }]
-  set cleared 0
+  set cleared {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$blockage isSoft]} {
@@ -40,11 +42,10 @@ if {[llength $block_masters]} {
       }
     }
     if {$beside && !$inside} {
+      lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbBlockage_destroy $blockage
-      incr cleared
     }
   }
-  puts "channel blockages cleared: $cleared"
 
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set diode_count 0
@@ -81,6 +82,54 @@ if {[llength $block_masters]} {
   puts "block pins: $diode_count antenna diodes"
   detailed_placement
   check_placement
+  foreach inst [$block getInsts] {
+    if {[string match block_antenna_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  # each blockage returns row by row around the diodes in it
+  set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pieces 0
+  foreach box $cleared {
+    lassign $box x0 y0 x1 y1
+    set bands [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match block_antenna_* [$inst getName]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+        dict lappend bands [$cell yMin] [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    set y $y0
+    foreach key [lsort -integer [dict keys $bands]] {
+      set band [expr {max($key, $y0)}]
+      if {$band > $y} {
+        odb::dbBlockage_create $block $x0 $y $x1 $band
+        incr pieces
+      }
+      set x $x0
+      foreach cell [lsort -integer -index 0 [dict get $bands $key]] {
+        if {[lindex $cell 0] > $x} {
+          odb::dbBlockage_create $block $x $band [lindex $cell 0] [expr {min($band + $row_step, $y1)}]
+          incr pieces
+        }
+        set x [expr {max($x, [lindex $cell 1])}]
+      }
+      set band_top [expr {min($band + $row_step, $y1)}]
+      if {$x < $x1} {
+        odb::dbBlockage_create $block $x $band $x1 $band_top
+        incr pieces
+      }
+      set y $band_top
+    }
+    if {$y < $y1} {
+      odb::dbBlockage_create $block $x0 $y $x1 $y1
+      incr pieces
+    }
+  }
+  puts "channel blockages: [llength $cleared] set aside for the diodes and restored around them in $pieces pieces"
   global_connect
 }
 

@@ -115,9 +115,29 @@ routes were 2.14% of the cell area at 0.85, 3.41% at 0.82 and 2.24% at
 0.88, over the specification's 2%; most stand at the I/O registers (about
 130 to a block), whose clock is built 1.6 ns late against the port budgets.
 
+Partition area
+--------------
+
+The partition's outline was studied as a lever and left as it is. Counted
+after scan, clock tree and repair, the routed partition stands at 64.9%
+utilization of its 936.00 um by 1,402.38 um outline (62.0% at the
+floorplan). Synthesis at high effort and area recovery after setup repair
+(a slack margin of 0.5 ns kept) saved 1.3% of the standard cells (495,493 to
+489,170 um2 final) for 0.25 ns of setup slack (+0.650 ns at sign-off's
+slack check). Held to 62% counted after repair, the outline would grow to
+954.72 um by 1,428.84 um; held to 62% at the floorplan it would shrink by
+0.5% (933.60 um by 1,398.60 um), and that trial broke rule NW.b1 at the
+north-west corner of history window 1. Neither pays for a new sign-off of
+the partition. The registers that could go are listed for a later RTL
+change: the Booth multipliers' fourth-stage register (736 bits a
+partition, a pipeline stage, so the latency table changes), and two-row
+registers in place of four-row ones in gain correction (132 bits) and
+crossfade (240 bits); together about 6.7% of the outline, by synthesis
+estimate only.
+
 Not done
 --------
 
 The RLS engine was not given a region or an order along the strip, and the
-buses were not pipelined: with the grid and outline changed, no cut needs it.
-The partition's outline is unchanged in this run.
+buses were not pipelined: with the grid and outline changed, no cut needs
+it.

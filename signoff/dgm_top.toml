@@ -1,14 +1,14 @@
 include = "signoff/dgm_top.limits.toml"
 design = "design.json"
 
-# a scratch build can be judged with -D build=FOLDER; the top is judged on
-# its placement until it routes
+# a scratch build can be judged with -D build=FOLDER
 [vars]
 build = "build"
 
 [files]
 synth = "$build/dgm_top/1_synth.v"
-def = "$build/dgm_top/4_place.def"
+def = "$build/dgm_top/final.def"
+gds = "$build/dgm_top/final.gds"
 
 [[mode]]
 name = "func"
