@@ -88,6 +88,23 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design {*}$link_options dgm_top
 
+# The SDC's port budgets count from the mean arrival of each clock at the
+# registers, which its helper measures while the SDC is read. This session
+# propagates each clock as the SDC creates it, so that the budgets count
+# from the register of the built tree nearest that mean. OpenSTA cannot
+# replace such a budget, so the register is chosen before the parasitics are
+# read; the budget then follows that register's extracted arrival.
+if {$clocks eq "propagated"} {
+  rename create_clock sdc_create_clock
+  proc create_clock {args} {
+    sdc_create_clock {*}$args
+    set name_at [lsearch -exact $args -name]
+    if {$name_at >= 0} {
+      set_propagated_clock [get_clocks [lindex $args [expr {$name_at + 1}]]]
+    }
+  }
+}
+
 # one scene for each mode at each corner
 foreach mode $modes {
   read_sdc -mode $mode constraints/dgm_top_$mode.sdc
@@ -127,6 +144,7 @@ read_level_spef $top_spef ""
 if {$top_spef eq "none" || $part_spef eq "none"} {
   puts "flat timing: wires without parasitics at one level at least; the figures are not sign-off figures"
 }
+
 
 # worst slack of a scene, the least over its path groups
 proc scene_worst_slack {scene delay} {

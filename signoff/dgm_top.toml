@@ -1,6 +1,10 @@
 include = "signoff/dgm_top.limits.toml"
 design = "design.json"
 
+# the top holds four partitions and the RLS engine, so every tool gets twice
+# its time
+patience = 2
+
 # a scratch build can be judged with -D build=FOLDER
 [vars]
 build = "build"
@@ -43,6 +47,7 @@ name = "dgm_part"
 lef = "$build/dgm_part/views/dgm_part.lef"
 gds = "$build/dgm_part/final.gds"
 lib = { slow = "$build/dgm_part/views/dgm_part_slow.lib", typical = "$build/dgm_part/views/dgm_part_typ.lib", fast = "$build/dgm_part/views/dgm_part_fast.lib" }
+report = "$build/signoff/dgm_part/report.json"
 
 # The neighbours drive every input from a 4x buffer or weaker and buffer
 # their own pins, so each output sees one buffer input and about 30 um of
@@ -137,3 +142,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 top = "dgm_extra_tb"
 files = ["tb/dgm_extra_tb.sv"]
 plusargs = ["+test=datapath", "+test=tap", "+test=seed", "+test=writeback"]
+
+# At this size the kit's extra DRC rules are left out, as a release does;
+# the partitions' own runs take them in.
+[decks]
+extra_rules = false

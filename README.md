@@ -17,17 +17,17 @@ The picture is written by scripts/layout_picture.tcl (`make pictures`) from the 
 
 ## Status
 
-The design is not signed off. The partition is: the whole sign-off of
-dgm_part gives SIGNOFF PASS. The top is placed with setup met and passes its
-clock-tree stage with hold met, but its global routing still overflows on 29
-gcell edges, so it has no detailed route, GDS or sign-off yet (see Open
-items). Figures name the run record in runs/ and the commit that produced
-them.
+The design is not signed off yet. The partition's whole sign-off gave
+SIGNOFF PASS (runs/010). The top is now routed with no router violation
+and meets setup and hold in the flow's own timing (runs/015 to runs/017);
+its whole sign-off and `make signoff` from a clean checkout are recorded
+below once run. Figures name the run record in runs/ and the commit that
+produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | runs/010, 706bc39 |
-| dgm_top sign-off | SIGNOFF PASS | not run (top not routed) | |
+| dgm_top sign-off | SIGNOFF PASS | not yet run on the routed top | |
 | merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/010, 706bc39 |
 | latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/010, 706bc39 |
 | dgm_part setup slack, slow, all modes | at least 0 | +0.902 ns | runs/010, 706bc39 |
@@ -35,16 +35,18 @@ them.
 | dgm_part static drop, VDD / VSS | 0.6% | 0.038% / 0.026% | runs/010, 706bc39 |
 | dgm_part DRC, LVS | clean | clean | runs/010, 706bc39 |
 | dgm_part hold buffers | under 2% of cell area | 0.73% | runs/010, 706bc39 |
-| dgm_top placed setup, slow corner | within 5% of the period (-0.33 ns) | 0.00 ns (met) | runs/012, 6985ea7 |
-| dgm_top setup after the clock tree | at least 0 | -0.58 ns (scan port budgets into the TAP) | runs/013, 826b460 |
-| dgm_top hold after the clock tree, slow / fast | at least 0 | +0.18 / +0.10 ns | runs/013, 826b460 |
-| dgm_top global route overflow | none | 29 gcell edges short | runs/013, 826b460 |
-| equivalence, last netlist against RTL | proved | proved at both levels | runs/011, 338f828 |
-| dgm_top static drop, VDD / VSS (estimate) | 1.0% | 0.59% / 0.47% | runs/007, 6872fd9 |
-| die area | at most 7 mm2 | 6.99 mm2 (4080 x 1712.34 um, 2.38:1) | runs/012, 6985ea7 |
-| cells, synthesized | about 128,000 | 134,100 at first synthesis (4 x 23,530 + 40,017); the top built for speed has 42,583 | runs/001, 282d222; CI log of 826b460 |
-| scan chains | 16, lengths within 2% | 16 x 1371 to 1372 (0.07%) | runs/014, 826b460 |
-| scan shift and memory BIST simulations | pass on the final netlist | pass on the placed netlists; no final top netlist yet | runs/014, 826b460 |
+| dgm_top global route | no overflow, no cut over 80% | no gcell edge short at densities 0.82, 0.85, 0.88; busiest cut 63.5% | runs/015, 7898a63 |
+| dgm_top setup, routed, slow (flow) | at least 0 | +0.212 ns | runs/017, 2c7956c |
+| dgm_top hold, routed, slow / fast (flow) | at least 0 | +0.187 / +0.076 ns | runs/017, 2c7956c |
+| dgm_top router violations | none | 0 | runs/017, 2c7956c |
+| dgm_top hold buffers | under 2% of cell area | 1.95% | runs/017, 2c7956c |
+| scan-mode tck skew over all registers, slow / fast | | 0.75 / 0.55 ns | runs/016, faf3023 |
+| equivalence, last netlist against RTL | proved | proved at both levels, the top on its final netlist | runs/011, 338f828; runs/017, 2c7956c |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um) | runs/015, 7898a63 |
+| outline | about 2.5:1 | 2.20:1 (see doc/floorplan.rst, Top outline) | runs/015, 7898a63 |
+| cells, synthesized | about 128,000 | 136,700 (4 x 23,530 + 42,583, the top built for speed) | runs/001, 282d222; runs/015 |
+| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/016, faf3023 |
+| mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | doc/verification.rst, 7979196 |
 
 ## Building and testing
 
@@ -53,22 +55,53 @@ The test command, which CI runs through .ci/run, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks at both levels, the flow at full size as far as each level goes (the
-partition to GDS, the top through placement and as far as it goes), the
-router check against signoff/pending, the early constraint check on each
-placed design, the floorplan and scan check, and the proof that each
-level's last netlist equals its RTL.
+checks at both levels, the flow at full size at both levels through
+detailed routing, the ECO stage, fill and GDS, the router check against
+signoff/pending, the proof that each level's last netlist equals its RTL,
+the early constraint check on each placed design, the macro and grid checks
+of each routed layout, and the floorplan and scan check. .ci/run installs
+the Debian packages (make, git, coreutils) and the KLayout module that the
+build uses.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off at each level and the project's own checks (scan shift through every
 chain, March C- from the TAP on all 18 SRAMs, a four-state reset check,
-hold-buffer area and flat timing across the levels). `make handoff` writes
-the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, chains) into
-build/handoff/.
+hold-buffer area and flat timing across the levels). `make cut-table` counts
+the nets across the routing cuts of the placed top against the tracks left
+there (runs/015).
 
 The project needs the machine's `signoff` command (the sign-off), and the
 synthesis, layout and simulation tools named in tools/README.rst, with the
 IHP SG13G2 kit in $PDK_ROOT. build/ may be a link to a cache folder.
+
+## Hand-off views
+
+`make handoff` writes the views of each level into build/handoff/LEVEL from
+its final layout; `make handoff-part` and `make handoff-top` write one level,
+and the top's always follows the partition's, since its chain definitions
+include the partition's chains. manifest.txt lists every file with its size
+and checksum, the run that made it (script, log and stage hash) and the
+commit, noting uncommitted changes. Nothing built is committed.
+
+| view | file | made by |
+|---|---|---|
+| layout | LEVEL.gds | GDS merge of the final DEF with the cell and SRAM layouts, and at the top the partition's |
+| placement, routing | LEVEL.def | final stage |
+| netlist | LEVEL.v | final stage, without fill cells |
+| netlist with supply | LEVEL_supply.v | scripts/handoff/supply_netlist.tcl from final.odb, checked against LEVEL.v |
+| parasitics | LEVEL.spef | final stage; the flow extracts at the kit's one RC corner, so it serves every corner |
+| abstract | LEVEL.lef | views run at the slow corner, checked against the final DEF: pins, obstructions, supply pins on TopMetal1 (partition) or the five TopMetal2 taps of each rail (top) |
+| timing | LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib | one views run per corner |
+| constraints | constraints/, modes.txt | the SDC of each sign-off mode and the files it sources |
+| scan chains | LEVEL_chains.json | scripts/handoff/chain_definitions.py |
+| simulations | simulations.txt | scan shift through every chain and, at the top, March C- on all 18 SRAMs from the TAP, on the final netlists |
+
+The chain definitions are traced in the final netlist from each scan_in port
+through buffers to the next scan input, and must match the list that the
+scan stitching wrote. Each entry gives the scan-in and scan-out pins, the
+length and the elements in shift order: registers with their clock root and
+edge, and lockup latches with the crossing that each serves. At the top each
+partition's chain is listed in place under its instance name.
 
 ## Layout of the repository
 
@@ -91,23 +124,15 @@ IHP SG13G2 kit in $PDK_ROOT. build/ may be a link to a cache folder.
 Misses that the sign-off command reports stand in signoff/pending with their
 figure and cause. The rest:
 
-- The top's global routing overflows on 29 gcell edges, under the trace
-  table's pin edge, beside the bus ports and in the central channel near the
-  south strip (runs/013). The top therefore has no detailed route, ECO stage
-  run, GDS, hand-off views or sign-off, and `make signoff` fails at the
-  top's route stage. Flat timing across the levels, and the scan-shift and
-  memory BIST simulations of the final netlists, have run only on placed
-  netlists (runs/011 and doc/verification.rst), not on a final top.
-- After the top's clock tree, setup misses by 0.58 ns on the scan_in and
-  scan_en port budgets into the TAP's falling-edge tap_tdo register, whose
-  tree is not balanced against the sample trees behind the test-mode clock
-  muxes; scan-mode hold on those paths varied between trials (runs/012).
-- The top's static drop (0.59% / 0.47% of its 1.0% share) is the flow's
-  estimate at a uniform activity of 0.25, not the sign-off's figure.
-- The top's mutation check passes with both testbenches (28 of 30 caught);
-  by the main testbench alone, which is what binds at a release, it is
-  83.3% against 85%. Mutants that no pin can show stay survivors: the clock gate held open, the
-  memory BIST clear decode, and four in the partition's control logic
-  (doc/verification.rst, Mutants).
+- The top's outline is 2.20:1 against about 2.5:1: the partitions' row fixes
+  the width, and the north strip needs the height (doc/floorplan.rst, Top
+  outline; runs/015).
 - The top holds about 42,600 cells against the planned 32,000, almost all in
-  the RLS engine (runs/001); the die is 6.99 mm2 of the 7 mm2 allowed.
+  the RLS engine (runs/001); the die is 6.986 mm2 of the 7 mm2 allowed.
+- The hold buffers of the top are 1.95% of its cell area, close to the 2%
+  allowed (runs/017).
+- At this size the top's DRC leaves out the kit's extra rules, as a release
+  does; the partition's runs take them in.
+- Mutants that no pin can show stay survivors: the clear of the memory
+  test's fail flags, and at seed 2 three more (doc/verification.rst,
+  Mutants).
