@@ -111,6 +111,40 @@ keeps a gap of 2.88 um on its east side, where the placer puts its port
 buffer, so that the strip's horizontal tracks are not spent between pin,
 buffer and register. The two rows above each partition stay empty.
 
+Frozen outline
+--------------
+
+The outline, macro places and pin orders below froze with the RTL at the
+commit that the README names. build/dgm_top/pin_order.txt, written by the
+floorplan stage, lists every south pin with its place.
+
+==================== ========================================== ============================================
+item                 dgm_part                                   dgm_top
+==================== ========================================== ============================================
+die and core         936.00 x 1,402.38 um (core = die)          3,924.00 x 1,780.38 um (core = die, rows
+                                                                along both die edges left out)
+area, aspect         1.313 mm2, 1.50:1 standing                 6.986 mm2, 2.20:1
+utilization          62.0% at the floorplan, 64.9% routed       87% with the partitions counted whole
+strips and channels  bands as in Partition outline              south strip 68.04 um, north strip
+                                                                309.96 um, west margin 40 um, channels
+                                                                40 um, east margin 20 um
+macros, lower left   gain table MX (151.52, 0.00), history      u_part0 to u_part3 R0 at x = 40, 1,016,
+                     windows R0 (233.17, 782.46) and MX         1,992 and 2,968 um, y = 68.04 um; trace
+                     (233.17, 919.43), coefficient table R0     R0 (588.48, 1,661.60); seed table R0
+                     (339.52, 1,283.60)                         (2,824.32, 1,661.60)
+data pins            west edge, Metal3, channel 0 then 1 from   south edge, Metal2, 0.96 um pitch, in
+                     the south: adc_hg_data (LSB first),        the partition's order: u_part0 x 66.24 to
+                     adc_hg_valid, adc_lg_data, adc_lg_valid,   147.84, u_part1 955.20 to 1,036.80,
+                     mrg_data, mrg_valid                        u_part2 1,931.04 to 2,012.64, u_part3
+                                                                2,906.88 to 2,988.48 um; clk_sample at
+                                                                1,972 um
+other pins           north edge, Metal2 and Metal4              north edge: AHB-Lite, clk_fabric and
+                                                                rst_fabric_n west of the seed table, TAP,
+                                                                tck and trst_n east of the trace
+supply pins          TopMetal1 straps, 3 um at a 30 um pitch    five TopMetal2 taps a rail on the north
+                                                                buses
+==================== ========================================== ============================================
+
 Sample reset trunk
 ------------------
 

@@ -160,3 +160,33 @@ last recorded sign-off run.
      - .
      - .
      - 826b460
+   * - 015 top routing room
+     - dgm_top
+     - global route
+     - -0.674 on global routes (tap_tdo budgets)
+     - .
+     - +0.101
+     - none short
+     - .
+     - .
+     - 7898a63
+   * - 016 scan clocking
+     - dgm_top
+     - clock tree
+     - +0.160 after the tree
+     - 0
+     - +0.083 (scan modes, fast)
+     - .
+     - .
+     - 745,671
+     - faf3023
+   * - 017 top detailed route
+     - dgm_top
+     - ECO stage, final, GDS
+     - +0.212
+     - 0
+     - +0.076
+     - none short
+     - 0
+     - 747,424
+     - 2c7956c

@@ -134,6 +134,11 @@ modes = ["func", "mbist"]
 reason = "scan path from a lockup latch: it carries data only in shift, where every register is on tck"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave with single-word transfers and no protection: burst, protection and lock carry nothing for it, and htrans[1] alone tells an active transfer from IDLE and BUSY"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another or leaves a partition"
