@@ -68,6 +68,7 @@ set ir_drop_limit_pct 1.0
 # scan
 set scan_chains 16
 set lockup_cell sg13g2_dllrq_1
+set scan_port_buffer sg13g2_buf_2
 set tie_high_cell sg13g2_tiehi
 set sync_first_stage_pattern {*stage1*}
 # registers at the end of each chain, next to the scan_out pins
@@ -114,7 +115,9 @@ set test_clock_rounds 3
 set test_clock_tolerance 0.1
 
 # timing repair
-set setup_margin 0.0
+# repair keeps setup slack in hand for the long wires of the strips, which
+# sign-off reads slower (see eco below)
+set setup_margin 0.2
 set hold_margin 0.1
 set slew_margin 20
 set cap_margin 20
@@ -130,7 +133,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
 # eco
+# Sign-off's slow corner takes the extraction's capacitance times 1.12: the
+# routed top at +0.21 ns here read -0.30 ns there, on u_part0's cfg_rdata
+# into the config master, and -0.08 ns with 0.35 ns kept in hand by the ECO
+# stage (runs/018).
 set eco_hold_margin 0.05
+set eco_setup_margin 0.5
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

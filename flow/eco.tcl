@@ -12,10 +12,15 @@ save_stage 7_eco
 extract_parasitics -ext_model_file $rc_rules -for_timing
 stage_report 7_eco_before
 
+# Sign-off times the slow corner with the extraction's maximum RC, which the
+# nominal extraction here does not give; a level may keep that much setup
+# slack in hand.
+set setup_floor [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 set misses 0
 foreach scene {slow fast} {
   foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
+    set floor [expr {$side eq "max" ? $setup_floor * 1e-9 : 0.0}]
+    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < $floor} {
       incr misses
     }
   }
@@ -32,7 +37,7 @@ if {$misses == 0} {
   note_drc 7_eco $build/reports/7_eco_drc.rpt
 } else {
   # repairs on extracted wires, each round rerouted and extracted again
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
+  repair_routed_timing -setup_margin [expr {max($setup_margin, $setup_floor)}] -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $rc_rules] \
     -route_args [list -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] 1]]
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] 1] \

@@ -178,6 +178,19 @@ proc drive_port {port_name driver_inst driver_pin} {
       }
     }
   }
+  # At the top every scan_out port is driven through a buffer of its own,
+  # as every other port is, since the chain's last register also drives
+  # logic; the partition's lockup latches drive only their ports.
+  if {$::level eq "dgm_top"} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_port_buffer] \
+      "[regsub -all {\W+} $port_name _]buffer"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $::block "[regsub -all {\W+} $port_name _]port"]
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation {*}[$driver_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $port_net
+  }
   $bterm connect $net
 }
 

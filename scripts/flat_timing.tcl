@@ -1,4 +1,4 @@
-# run from the repository root with sta (or openroad); the FLAT_* settings
+# run from the repository root with the timer; the FLAT_* settings
 # below come from the environment, and a SPEF name may hold %corner
 
 proc setting {name default} {
@@ -66,60 +66,67 @@ if {$clocks ni {propagated ideal}} {
 }
 file mkdir $reports
 
-# both levels, the partition netlist under each of its four instances
-foreach corner $corners {
-  foreach file [dict get $liberty $corner] {
-    read_liberty $file
+# One session for each mode at each corner, as the sign-off times them: the
+# SDC's port budgets count from the mean clock arrival at the registers,
+# which its helper measures while the SDC is read, so the corner's
+# libraries and parasitics and the propagated clocks must be in first.
+set corners [setting FLAT_CORNERS $corners]
+if {[llength $modes] > 1 || [llength $corners] > 1} {
+  # four sessions at a time, each with its own log
+  set failed 0
+  set jobs {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend jobs [list $mode $corner]
+    }
   }
+  set rows {}
+  for {set first 0} {$first < [llength $jobs]} {incr first 4} {
+    set running {}
+    foreach job [lrange $jobs $first [expr {$first + 3}]] {
+      lassign $job mode corner
+      set ::env(FLAT_MODES) $mode
+      set ::env(FLAT_CORNERS) $corner
+      set log $reports/${mode}_$corner.log
+      lappend running [list $mode $corner $log [open "|[list [info nameofexecutable] -no_splash -exit [info script]] >& $log" w]]
+    }
+    foreach job $running {
+      lassign $job mode corner log channel
+      set status [catch {close $channel}]
+      set row ""
+      foreach line [split [read [set file [open $log]]] \n] {
+        if {[string match "flat timing row: *" $line]} {
+          set row [string range $line 17 end]
+        }
+      }
+      close $file
+      if {$row eq ""} {
+        set row [format "%-14s %-6s %10s %10s  %s" $mode $corner . . "no result, see $log"]
+        set failed 1
+      } elseif {$status} {
+        set failed 1
+      }
+      lappend rows $row
+    }
+  }
+  puts [format "%-14s %-6s %10s %10s" mode corner setup_ns hold_ns]
+  foreach row $rows {
+    puts $row
+  }
+  puts "flat timing: [expr {$failed ? "FAIL" : "PASS"}] ([llength $modes] modes at [join $corners " and "], reports in $reports)"
+  exit $failed
 }
-# openroad links through its database, which needs the LEF views and keeps
-# the hierarchy only when asked
-set link_options {}
-if {[info commands ord::get_db] ne ""} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-  }
-  set link_options -hier
+
+# this session: one mode at one corner
+set mode [lindex $modes 0]
+set corner [lindex $corners 0]
+foreach file [dict get $liberty $corner] {
+  read_liberty $file
 }
 read_verilog $part_netlist
 read_verilog $top_netlist
-link_design {*}$link_options dgm_top
+link_design dgm_top
 
-# The SDC's port budgets count from the mean arrival of each clock at the
-# registers, which its helper measures while the SDC is read. This session
-# propagates each clock as the SDC creates it, so that the budgets count
-# from the register of the built tree nearest that mean. OpenSTA cannot
-# replace such a budget, so the register is chosen before the parasitics are
-# read; the budget then follows that register's extracted arrival.
-if {$clocks eq "propagated"} {
-  rename create_clock sdc_create_clock
-  proc create_clock {args} {
-    sdc_create_clock {*}$args
-    set name_at [lsearch -exact $args -name]
-    if {$name_at >= 0} {
-      set_propagated_clock [get_clocks [lindex $args [expr {$name_at + 1}]]]
-    }
-  }
-}
-
-# one scene for each mode at each corner
-foreach mode $modes {
-  read_sdc -mode $mode constraints/dgm_top_$mode.sdc
-  if {$clocks eq "propagated"} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-}
-foreach mode $modes {
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty $corner]
-  }
-}
-
-# parasitics: one extraction serves every scene unless it is given by corner
 proc read_level_spef {pattern path} {
   if {$pattern eq "none"} {
     return
@@ -128,14 +135,7 @@ proc read_level_spef {pattern path} {
   if {$path ne ""} {
     set path_option [list -path $path]
   }
-  if {[string first %corner $pattern] < 0} {
-    read_spef {*}$path_option $pattern
-    return
-  }
-  foreach scene [sta::scenes] {
-    set corner [lindex [split $scene _] end]
-    read_spef -corner $scene {*}$path_option [string map [list %corner $corner] $pattern]
-  }
+  read_spef {*}$path_option [string map [list %corner $::corner] $pattern]
 }
 foreach instance $partitions {
   read_level_spef $part_spef $instance
@@ -145,10 +145,24 @@ if {$top_spef eq "none" || $part_spef eq "none"} {
   puts "flat timing: wires without parasitics at one level at least; the figures are not sign-off figures"
 }
 
+# each clock is propagated as the SDC creates it, before its budgets
+if {$clocks eq "propagated"} {
+  rename ::sta::create_clock ::sta::sdc_create_clock
+  proc ::sta::create_clock {args} {
+    ::sta::sdc_create_clock {*}$args
+    set name_at [lsearch -exact $args -name]
+    if {$name_at >= 0} {
+      ::sta::set_propagated_clock [::sta::get_clocks [lindex $args [expr {$name_at + 1}]]]
+    }
+  }
+  catch {rename ::create_clock {}}
+  interp alias {} ::create_clock {} ::sta::create_clock
+}
+read_sdc constraints/dgm_top_$mode.sdc
 
-# worst slack of a scene, the least over its path groups
-proc scene_worst_slack {scene delay} {
-  sta::with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -format slack_only]
+# worst slack, the least over the path groups
+proc worst_slack {delay} {
+  sta::with_output_to_variable text [list report_checks -path_delay $delay -format slack_only]
   set worst ""
   foreach line [split $text \n] {
     if {[regexp {^\S.*\s(-?\d+\.\d+)\s*$} $line -> slack]} {
@@ -161,27 +175,18 @@ proc scene_worst_slack {scene delay} {
 }
 
 # setup closes at the slow corner, hold at both
+set setup [worst_slack max]
+set hold [worst_slack min]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${mode}_${corner}_hold.rpt
 set failed 0
-puts [format "%-14s %-6s %10s %10s" mode corner setup_ns hold_ns]
-foreach mode $modes {
-  foreach corner $corners {
-    set scene ${mode}_$corner
-    set setup [scene_worst_slack $scene max]
-    set hold [scene_worst_slack $scene min]
-    report_checks -scenes $scene -path_delay max -group_path_count 10 -format full_clock_expanded \
-      > $reports/${scene}_setup.rpt
-    report_checks -scenes $scene -path_delay min -group_path_count 10 -format full_clock_expanded \
-      > $reports/${scene}_hold.rpt
-    set note ""
-    if {$setup eq "" || $hold eq ""} {
-      set note "no constrained path"
-      set failed 1
-    } elseif {$hold < 0 || ($corner eq "slow" && $setup < 0)} {
-      set note "violated"
-      set failed 1
-    }
-    puts [format "%-14s %-6s %10s %10s  %s" $mode $corner $setup $hold $note]
-  }
+set note ""
+if {$setup eq "" || $hold eq ""} {
+  set note "no constrained path"
+  set failed 1
+} elseif {$hold < 0 || ($corner eq "slow" && $setup < 0)} {
+  set note "violated"
+  set failed 1
 }
-puts "flat timing: [expr {$failed ? "FAIL" : "PASS"}] ([llength $modes] modes at slow and fast, reports in $reports)"
+puts [format "flat timing row: %-14s %-6s %10s %10s  %s" $mode $corner $setup $hold $note]
 exit $failed
