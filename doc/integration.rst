@@ -9,47 +9,95 @@ document.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into build/handoff/: the GDS,
-the abstract LEF, a Liberty view per corner (slow 1.08 V 125 C, typical
-1.20 V 25 C, fast 1.32 V -40 C), the final netlist, the SPEF of each corner,
-the constraints of every mode, and the scan chain definitions. The partition's
-views are needed only to time or verify the top flat; the chip sees the top.
+``make handoff`` writes the views of both levels into build/handoff/LEVEL:
+the GDS, the abstract LEF, a Liberty view per corner (slow 1.08 V 125 C,
+typical 1.20 V 25 C, fast 1.32 V -40 C), the final netlists with and
+without supply pins, the SPEF (the kit's extraction rules have one RC
+corner, so one SPEF serves every corner), the constraints of every
+sign-off mode, the scan chain definitions and the results of the scan-shift
+and memory BIST simulations on the final netlists. manifest.txt names the
+commit and the run that made each file. The partition's views are needed
+only to time or verify the top flat; the chip sees the top.
 
 Outline and pins
 ----------------
 
-The outline, the pin order and the power taps are frozen with the RTL. The
-Floorplan document gives the die size, the partition placement and the
-recorded pin orders. All ADC and merged-output pins, and clk_sample, are on the
-south edge, channel by channel from west to east, so the ADC deserializer and
-the histogram engine abut the block along that edge. The AHB-Lite, TAP, scan,
-test_mode, clk_fabric, tck and reset pins are on the north edge.
+The outline, the pin order and the power taps froze with the RTL; the
+Floorplan document, Frozen outline, gives the figures. The die is
+3,924.00 um by 1,780.38 um. All ADC and merged-output pins, and clk_sample,
+are on the south edge on Metal2 at a 0.96 um pitch, in four groups, one a
+partition, from west to east. Within a group the order is, for the
+partition's channel 0 and then channel 1: adc_hg_data (LSB first),
+adc_hg_valid, adc_lg_data, adc_lg_valid, mrg_data, mrg_valid. The groups
+stand at x = 66.24 to 147.84, 955.20 to 1,036.80, 1,931.04 to 2,012.64 and
+2,906.88 to 2,988.48 um, and clk_sample at 1,972 um, so the ADC
+deserializer and the histogram engine abut the block along that edge. The
+AHB-Lite pins, clk_fabric and rst_fabric_n are on the north edge west of
+the seed table, the TAP pins, tck and trst_n east of the trace, and the
+scan and test_mode pins on the rest of the north edge.
 
-Every input pin drives one buffer and every output pin is driven by a register
-through one buffer. Input budgets are taken from the mean clock arrival at the
-block's registers: ADC inputs may arrive up to 2.7 ns after the clock edge,
-merged outputs are required 3.0 ns before it, AHB-Lite signals leave 5.0 ns
-each way, and TAP and scan pins 16 ns. The constraints assume a driver no
-stronger than sg13g2_buf_4 and a load of 10 fF on each output.
+The abstract obstructs Metal1 to TopMetal1 over the whole die and carries
+the supply taps on TopMetal2; the chip routes nothing through the block.
 
-Clocks and resets
------------------
+Clocks and budgets
+------------------
 
-clk_sample (150 MHz), clk_fabric (100 MHz) and tck (25 MHz) are asynchronous to
-one another and may start in any order. The block contains its own reset
-synchronizers, so rst_sample_n, rst_fabric_n and trst_n may be asserted and
-released at any time, subject to the minimum lengths in the Interface document.
-test_mode must be 0 in functional use and is static during a scan test.
+clk_sample (150 MHz), clk_fabric (100 MHz) and tck (25 MHz) are asynchronous
+to one another and may start in any order. Port budgets count from the mean
+clock arrival at the block's registers. Every input drives one buffer and
+every output is driven by a register through one buffer. The constraints
+assume a driver no stronger than sg13g2_buf_4 and 10 fF on each output.
+
+============== ============================ ================================
+ports          func and mbist               scan_shift and scan_capture
+============== ============================ ================================
+adc\_*         2.7 ns after clk_sample      16 ns after tck
+mrg\_*         3.0 ns before clk_sample     16 ns before tck
+ahb\_*         5.0 ns each way, clk_fabric  16 ns each way, tck
+tap\_*         16 ns each way, tck          16 ns each way, tck
+scan\_*        not used                     16 ns each way, tck
+============== ============================ ================================
+
+Resets
+------
+
+rst_sample_n, rst_fabric_n and trst_n are asserted asynchronously and
+released through the block's own synchronizers. Each may be asserted alone
+at any time. The minimum lengths (20 ns for rst_sample_n and rst_fabric_n,
+40 ns for trst_n) and what a reset of one domain alone does are given in
+the Interface document, Resets: a fabric reset abandons the AHB-Lite
+transfer in flight while the sample domain runs on; a sample reset clears
+the partitions, the RLS engine and both halves of the bridge, and marks the
+tables invalid, so software brings the block up again as below.
+
+Test
+----
+
+Scan runs on tck with test_mode = 1, which selects tck at the roots of
+clk_sample and clk_fabric and bypasses the reset synchronizers, so the
+reset pins must be held at 1 during shift. tap_tms is held at 1, which keeps
+the TAP in Test-Logic-Reset; the TAP's registers are not in the chains. The
+16 chains of 1,367 registers run from scan_in[i] to scan_out[i]; their
+definitions, with the lockup latch at each change of clock tree and at each
+partition boundary, are in build/handoff/dgm_top/dgm_top_chains.json.
+
+Memory BIST runs March C- on all 18 SRAMs at 150 MHz on clk_sample with
+test_mode = 0, started from the TAP: shift 1000 into the instruction
+register, shift 0x03F into the 11-bit MBIST register (start and all five
+controllers selected), run 440 tck cycles in Run-Test/Idle, then shift
+0x000 and read busy = 0, done = 11111 and fail = 00000 (Test document,
+Memory BIST). A test takes about 17.2 us.
 
 Power
 -----
 
-VDD and VSS enter through five TopMetal2 taps per rail along the north edge.
-TopMetal2 is used for power only inside the block, so the chip's grid may run
-over it only in the tap positions given in the Floorplan document. The block's
-own static drop at the peak workload is budgeted at 1.6% of the supply, of
-which 1.0% is in the top's grid and 0.6% in a partition; the chip's grid must
-hold the tap voltages within its own share.
+VDD and VSS enter through five TopMetal2 taps a rail on the buses along the
+north edge; these are the block's only supply pins. TopMetal2 is used for
+power only inside the block. The static drop at the peak workload (all
+eight channels in overlap, the RLS engine updating every slot) is
+budgeted at 1.6% of the supply, 1.0% in the top's grid and 0.6% in a
+partition; the chip's grid must hold the tap voltages within its own share.
+The figures measured by the sign-off stand in the README.
 
 Software bring-up
 -----------------
@@ -68,11 +116,8 @@ the RLS engine is halted. Software brings the block up in this order:
 
 A write that must reach every partition can use the broadcast window.
 
-Test
-----
+Known misses
+------------
 
-The scan chains are described in build/handoff/ (chain order, lengths and
-lockup latches). Scan runs on tck with test_mode = 1, which selects tck at the
-roots of clk_sample and clk_fabric and bypasses the reset synchronizers. Memory
-BIST is started through the TAP, as the Test document describes; it runs at
-150 MHz on clk_sample and takes about 17.2 us.
+The misses that the release carries are listed in the README, Open items,
+and in signoff/pending, each with its figure.
