@@ -11,9 +11,9 @@ channel's gain and offset from overlap pairs. The block is a top level
 holding four copies of a hardened two-channel partition (dgm_part), with 18
 SRAMs in all.
 
-![dgm_top as placed: four partitions in a row, the RLS engine and its two SRAMs in the north strip, the I/O registers in the south strip](doc/images/dgm_top.png)
+![dgm_top as routed: four partitions in a row, the RLS engine and its two SRAMs in the north strip, the I/O registers in the south strip; the supply trunks on TopMetal2 cover most of the die](doc/images/dgm_top.png)
 
-The picture is written by scripts/layout_picture.tcl (`make pictures`) from the top's placed DEF at commit 826b460.
+The picture is written by scripts/layout_picture.tcl (`make pictures`) from the top's final DEF of the flow at commit 8fcda29.
 
 ## Status
 
