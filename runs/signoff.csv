@@ -14,3 +14,18 @@ dgm_part,setup_slack_ns,0.902349
 dgm_part,synth_cells,23526
 dgm_part,timed_endpoints,37418
 dgm_part,wire_length_um,1.63381e+06
+dgm_top,bench_latency_cycles,14
+dgm_top,bench_merged_msps,1200
+dgm_top,cell_area_um2,776414
+dgm_top,core_area_um2,6.95655e+06
+dgm_top,die_area_um2,6.98621e+06
+dgm_top,excepted_endpoints,8888
+dgm_top,exceptions,25
+dgm_top,hold_slack_ns,0.092462
+dgm_top,max_delays_ns,56.666
+dgm_top,period_ns,6.666
+dgm_top,power_mw,75.3215
+dgm_top,setup_slack_ns,0.053904
+dgm_top,synth_cells,42577
+dgm_top,timed_endpoints,52354
+dgm_top,wire_length_um,3.70297e+06

@@ -74,10 +74,10 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_part0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low and takes scan_in straight to u_part0, whose scan_in pins the stitching moves behind the top's first chain segments, so they are held at 0 with the ports"
 
 [[crossing]]
 scheme = "other"
