@@ -190,3 +190,23 @@ last recorded sign-off run.
      - 0
      - 747,424
      - 2c7956c
+   * - 018 top sign-off misses
+     - both
+     - sign-off (stopped), flat timing
+     - -0.295 at sign-off, then mended
+     - .
+     - -0.09 flat (scan_shift)
+     - .
+     - .
+     - .
+     - 8fcda29
+   * - 019 top whole sign-off
+     - dgm_top
+     - sign-off, FAIL (drc, lvs, levels)
+     - +0.054
+     - 0
+     - +0.092
+     - none short
+     - 4,188 DRC markers
+     - 776,414
+     - 8fcda29

@@ -17,18 +17,26 @@ The picture is written by scripts/layout_picture.tcl (`make pictures`) from the 
 
 ## Status
 
-The design is not signed off yet. The partition's whole sign-off gives
-SIGNOFF PASS on the current flow (runs/018). The top is routed with no
-router violation and meets setup and hold in the flow's own timing
-(runs/015 to runs/018); the misses of its first sign-off runs went back into
-the flow (runs/018), and the outcome of `make signoff` from a clean
-checkout is recorded below. Figures name the run record in runs/ and the
-commit that produced them.
+The design is not signed off. The partition's whole sign-off gives SIGNOFF
+PASS on the current flow (runs/018). The top is routed with no router
+violation and meets setup and hold at sign-off, but its first whole
+sign-off fails DRC along the partitions' edges, and LVS and the levels
+check on a partition GDS streamed again after its own run (runs/019);
+signoff/pending lists the misses. `make signoff` from a clean checkout was
+not completed. The RTL is frozen at 9b6520e, its last change; no run since
+has called for another. Figures name the run record in runs/ and the commit
+that produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | runs/010, 706bc39; runs/018, 2c7956c |
-| dgm_top sign-off | SIGNOFF PASS | not yet run on the routed top | |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; drc (4,188 markers at the partitions' edges), lvs and levels fail; equiv and rtl pass when run alone after a configuration fix | runs/019, 8fcda29 |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.054 / +0.092 ns | runs/019, 8fcda29 |
+| dgm_top static drop, sign-off | 1.0% | passed | runs/019, 8fcda29 |
+| power at the peak workload | | 75.3 mW (top with its partitions) | runs/019, 8fcda29 |
+| make signoff, clean checkout | SIGNOFF PASS at both levels and own scripts passing | partition SIGNOFF PASS; stopped during the top's flow, not run again | runs/019, 8fcda29 |
+| flat timing, every mode, slow and fast | at least 0 | setup met; hold -0.09 ns in scan_shift at fast | runs/018, 8fcda29 |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/018, 2c7956c |
 | merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/010, 706bc39 |
 | latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/010, 706bc39 |
 | dgm_part setup slack, slow, all modes | at least 0 | +0.902 ns | runs/010, 706bc39 |
@@ -122,16 +130,20 @@ partition's chain is listed in place under its instance name.
 
 ## Open items
 
-Misses that the sign-off command reports stand in signoff/pending with their
-figure and cause. The rest:
+signoff/pending lists each miss with its figure and cause. The rest:
 
+- DRC at the top: the partition's edge rails put via stacks 0.63 um past
+  its outline, which its abstract no longer obstructs; the partition's edge
+  rows must go, as the top's did, and the partition be signed off again
+  (runs/019).
+- `make signoff` from a clean checkout has not run to its end; the top's
+  LVS and levels checks wait for a partition run and a top run on one build.
+- Flat timing misses hold by up to 0.09 ns in the scan modes (runs/018).
 - The top's outline is 2.20:1 against about 2.5:1: the partitions' row fixes
   the width, and the north strip needs the height (doc/floorplan.rst, Top
   outline; runs/015).
 - The top holds about 42,600 cells against the planned 32,000, almost all in
   the RLS engine (runs/001); the die is 6.986 mm2 of the 7 mm2 allowed.
-- The hold buffers of the top are 1.95% of its cell area, close to the 2%
-  allowed (runs/017).
 - At this size the top's DRC leaves out the kit's extra rules, as a release
   does; the partition's runs take them in.
 - Mutants that no pin can show stay survivors: the clear of the memory
