@@ -1,5 +1,5 @@
 Run 018: first sign-off runs of the routed top
-=============================================
+==============================================
 
 The partition was signed off again on the flow of runs 015 to 017, whose
 partition stages are unchanged but for the abstract: SIGNOFF PASS, 29
