@@ -91,7 +91,7 @@ proc place_dout_rows {macro first_row_y row_step} {
   for {set r 0} {$r < $::dout_rows} {incr r} {
     set y [expr {$first_row_y + $r * $row_step}]
     set placed {}
-    set next_free $x_min
+    set next_free [expr {max($x_min, $::core_inset)}]
     foreach pair [lindex $rows $r] {
       lassign $pair pin_x inst
       set width [um [[$inst getMaster] getWidth]]
@@ -99,7 +99,7 @@ proc place_dout_rows {macro first_row_y row_step} {
       lappend placed [list $inst $x $width]
       set next_free [expr {$x + $width}]
     }
-    set limit [snap_down $x_max $::site_width]
+    set limit [snap_down [expr {min($x_max, $::die_width - $::core_inset)}] $::site_width]
     for {set i [expr {[llength $placed] - 1}]} {$i >= 0} {incr i -1} {
       lassign [lindex $placed $i] inst x width
       set x [expr {min($x, $limit - $width)}]
@@ -171,8 +171,11 @@ if {$level eq "dgm_top"} {
 }
 
 # outline and rows
+# Cells' wells reach 0.24 um past their sides, so the rows stop one site
+# short of the east and west edges and no well lies outside the outline.
+set core_inset 0.48
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_inset 0 [expr {$die_width - $core_inset}] $die_height]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
@@ -200,12 +203,14 @@ if {$level eq "dgm_part"} {
   place_fixed_macro $coef $coef_x $coef_y R0
 
   # history windows back to back, channel 0 facing band A, channel 1 facing band B
+  # The macros' wells come within 5 nm of their outlines, so abutted they
+  # stand 10 nm apart and break the well spacing: a row lies between them.
   lassign [insts_of_master $history_master] history0 history1
   lassign [macro_size $history0] history_w history_h
   set history_x [expr {$die_width - $history_w}]
   set history_top_free [expr {$coef_y - $keepout_depth - $band_b_height}]
-  set history0_y [snap_down [expr {$history_top_free - 2 * $history_h}] $row_height]
-  set history1_y [expr {$history0_y + $history_h}]
+  set history0_y [snap_down [expr {$history_top_free - 2 * $history_h - $row_height}] $row_height]
+  set history1_y [expr {$history0_y + $history_h + $row_height}]
   set history_top [expr {$history1_y + $history_h}]
   place_fixed_macro $history0 $history_x $history0_y R0
   place_fixed_macro $history1 $history_x $history1_y MX
@@ -360,14 +365,6 @@ if {$level eq "dgm_top"} {
     incr removed
   }
 
-  # The rails of the first and last rows would lie half outside the die, so
-  # those rows go and every rail stays inside.
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == 0 || [$box yMax] == [dbu $die_height]} {
-      odb::dbRow_destroy $row
-    }
-  }
   puts [format "rows beside the partitions: %d removed, kept in the central channel and beside the data pins (y %.2f to %.2f um)" \
     $removed $band_y0 $band_y1]
   foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
@@ -482,6 +479,16 @@ if {$level eq "dgm_top"} {
       create_blockage -region [list $x 0 $x0 $strip_top] -max_density $strip_density
     }
     set x [expr {min($die_width, $x1 + $port_buffer_room)}]
+  }
+}
+
+# The rails of the first and last rows would lie half outside the outline,
+# with their via stacks, so those rows go and every rail stays inside. At the
+# partition this keeps the top's wires clear of its edges.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == [dbu $die_height]} {
+    odb::dbRow_destroy $row
   }
 }
 

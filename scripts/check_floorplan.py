@@ -244,8 +244,10 @@ def main():
                               "%s at (%.2f, %.2f), %s expected, flush %s" % (actual, x0, y0, orient, place))
         history = [box(c, sizes) for _, c in by_master.get(settings["history_master"], [])]
         if len(history) == 2:
-            checker.check("history back to back", abs(history[0][3] - history[1][1]) < 0.01,
-                          "channel 0 top %.2f, channel 1 bottom %.2f" % (history[0][3], history[1][1]))
+            history.sort(key=lambda b: b[1])
+            gap = history[1][1] - history[0][3]
+            checker.check("history one row apart", abs(gap - 3.78) < 0.01,
+                          "channel 0 top %.2f, channel 1 bottom %.2f, gap %.2f" % (history[0][3], history[1][1], gap))
     else:
         partitions = sorted(((n, c) for n, c in components.items() if c[0] == "dgm_part"), key=lambda item: item[0])
         checker.check("partition count", len(partitions) == 4, "%d placed" % len(partitions))
