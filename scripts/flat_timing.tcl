@@ -66,6 +66,22 @@ if {$clocks ni {propagated ideal}} {
 }
 file mkdir $reports
 
+# The timer does not join a net's parasitics across a partition pin: read
+# with -path, each side keeps only its own wire, and the wire of the other
+# level is lost. Each corner's SPEFs are joined into one flat SPEF instead.
+proc join_spef {corner} {
+  set top [string map [list %corner $corner] $::top_spef]
+  set part [string map [list %corner $corner] $::part_spef]
+  set joined $::reports/joined_$corner.spef
+  if {[catch {exec python3 scripts/stitch_spef.py --top $top --part $part \
+      --instances {*}$::partitions --out $joined} message]} {
+    give_up "parasitics not joined: $message"
+  }
+  puts $message
+  return $joined
+}
+set joined [expr {$top_spef ne "none" && $part_spef ne "none"}]
+
 # One session for each mode at each corner, as the sign-off times them: the
 # SDC's port budgets count from the mean clock arrival at the registers,
 # which its helper measures while the SDC is read, so the corner's
@@ -78,6 +94,17 @@ if {[llength $modes] > 1 || [llength $corners] > 1} {
   foreach mode $modes {
     foreach corner $corners {
       lappend jobs [list $mode $corner]
+    }
+  }
+  if {$joined} {
+    # one joined SPEF for the corners that share their files
+    set made {}
+    foreach corner $corners {
+      set files [string map [list %corner $corner] [list $top_spef $part_spef]]
+      if {![dict exists $made $files]} {
+        dict set made $files [join_spef $corner]
+      }
+      set ::env(FLAT_JOINED_SPEF_$corner) [dict get $made $files]
     }
   }
   set rows {}
@@ -137,10 +164,26 @@ proc read_level_spef {pattern path} {
   }
   read_spef {*}$path_option [string map [list %corner $::corner] $pattern]
 }
-foreach instance $partitions {
-  read_level_spef $part_spef $instance
+if {$joined} {
+  if {[info exists ::env(FLAT_JOINED_SPEF_$corner)]} {
+    read_spef $::env(FLAT_JOINED_SPEF_$corner)
+  } else {
+    read_spef [join_spef $corner]
+  }
+  # every driver's net complete, or the figures are not flat figures
+  sta::with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "no parasitic annotation report"
+  }
+  if {$partial > 0} {
+    give_up "$partial drivers with part of their net's parasitics"
+  }
+} else {
+  foreach instance $partitions {
+    read_level_spef $part_spef $instance
+  }
+  read_level_spef $top_spef ""
 }
-read_level_spef $top_spef ""
 if {$top_spef eq "none" || $part_spef eq "none"} {
   puts "flat timing: wires without parasitics at one level at least; the figures are not sign-off figures"
 }
