@@ -216,7 +216,12 @@ def expand_block(tracer, element, definitions):
     """A block's own chain, its names under the instance and its clocks
     traced on through the instance's pins."""
     instance = element["name"]
-    chain = definitions["chains"][element["chain"]]
+    chain = next((item for item in definitions["chains"] if item["index"] == element["chain"]), None)
+    if chain is None:
+        raise ChainError(f"{instance}: its definitions have no chain {element['chain']}")
+    if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{element['chain']}]", f"scan_out[{element['chain']}]"):
+        raise ChainError(f"{instance}: its chain {element['chain']} runs from {chain['scan_in']} to "
+                         f"{chain['scan_out']}, not between the pins the netlist uses")
     expanded = []
     for inner in chain["elements"]:
         item = dict(inner)
@@ -337,11 +342,17 @@ def main():
         for item in args.block:
             master, _, path = item.partition("=")
             blocks[master] = json.loads(Path(path).read_text())
+            if blocks[master].get("level") != master:
+                raise ChainError(f"{path} is for {blocks[master].get('level')}, not {master}")
         stitched = json.loads(args.chains.read_text())
         if stitched.get("level") != args.level:
             raise ChainError(f"{args.chains} is for {stitched.get('level')}, not {args.level}")
         netlist = Netlist(args.netlist, args.level, read_lef_pins(args.lef))
         scan_outputs = {chain["scan_out"] for chain in stitched["chains"]}
+        for kind, listed in (("scan_in", {chain["scan_in"] for chain in stitched["chains"]}), ("scan_out", scan_outputs)):
+            ports = {port for port in netlist.ports if re.fullmatch(rf"{kind}(\[\d+\])?", port)}
+            for port in sorted(ports ^ listed):
+                errors.append(f"{kind} {port} is {'not a port of the netlist' if port in listed else 'on no chain'}")
         tracer = Tracer(netlist, read_liberty_functions(args.liberty), blocks, scan_outputs)
         locations = read_def_locations(args.def_file) if args.def_file else {}
 

@@ -74,7 +74,7 @@ def main():
         bist_log = args.out.parent / "bist.log"
         passed, output = run([sys.executable, "scripts/bist_sim.py", "--build", str(args.build), "--stage", args.stage,
                               "--work", str(work / "bist")], bist_log)
-        lines += [f"memory BIST from the TAP, all SRAMs, whole output in {bist_log.name}:"]
+        lines += [f"memory BIST (March C-) from the TAP, all SRAMs, whole output in {bist_log.name}:"]
         lines += ["  " + line for line in excerpt(output, [r"netlist ", r"^status", r"error", r": (PASS|FAIL)"])]
         lines.append("")
         try:
@@ -87,10 +87,11 @@ def main():
     else:
         lines.append("memory BIST: the partition's SRAMs are tested from the top's TAP, in the top's hand-off")
 
+    status = "FAIL" if failed else "PASS"
+    lines.append(f"hand-off simulations {args.level}: {status} "
+                 f"({', '.join(failed) + ' failed, ' if failed else ''}{args.out})")
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    status = "FAIL" if failed else "PASS"
-    print(f"hand-off simulations {args.level}: {status} ({', '.join(failed) + ' failed, ' if failed else ''}{args.out})")
     return 1 if failed else 0
 
 
