@@ -8,7 +8,7 @@ FLOW_THREADS := 8
 
 SYNTH_SCRIPT := tools/synth.tcl
 DEF_SCRIPT := tools/write_def.tcl
-TOOL_FILES := tools/flow.mk $(SYNTH_SCRIPT) $(DEF_SCRIPT)
+TOOL_FILES := tools/flow.mk $(SYNTH_SCRIPT) $(DEF_SCRIPT) tools/repair_hook.tcl
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypnr -version 2>/dev/null | head -1)
 
 # $(call run_synth,level,rtl files,sdc,netlist,report folder,block liberty)
