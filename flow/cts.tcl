@@ -162,18 +162,21 @@ if {$muxed} {
 
   # The builder balances the mux inputs against the spread of the trees
   # behind them, not against their registers' mean, which left the i/o
-  # registers (clocked late for the trunk) 0.4 ns after the rest. A group
-  # that is off asks for the difference, added up over the rounds, and the
-  # test clock's tree is built again.
+  # registers (clocked late for the trunk) 0.4 ns after the rest. No group
+  # can come earlier than its own trunk allows, so each group ahead of the
+  # latest asks for the difference as a delay, added up over the rounds, and
+  # the test clock's tree is built again.
   foreach clock $test_clocks {
     set asks [dict create]
     for {set round 0} {$round <= $test_clock_rounds} {incr round} {
       set changed 0
-      dict for {name group} [clock_groups $clock] {
+      set groups [clock_groups $clock]
+      set latest [tcl::mathfunc::max {*}[lmap {name group} $groups {lindex $group 1}]]
+      dict for {name group} $groups {
         lassign $group pins offset
         puts [format "%s round %d: %d registers behind %s, %+.3f ns from the mean" $clock $round [llength $pins] $name $offset]
-        if {abs($offset) > $test_clock_tolerance} {
-          dict set asks $name [list $pins [expr {([dict exists $asks $name] ? [lindex [dict get $asks $name] 1] : 0.0) - $offset}]]
+        if {$latest - $offset > $test_clock_tolerance} {
+          dict set asks $name [list $pins [expr {([dict exists $asks $name] ? [lindex [dict get $asks $name] 1] : 0.0) + $latest - $offset}]]
           set changed 1
         }
       }

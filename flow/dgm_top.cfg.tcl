@@ -76,12 +76,14 @@ set scan_end_registers 4
 
 # placement
 # The top's own logic takes the north strip. With the grid's via stacks under
-# narrow straps only, global route leaves no gcell edge short at 0.82, 0.85
-# and 0.88 (runs/015). The south strip is held to a fifth, but for the i/o
+# narrow straps only, global route left no gcell edge short at 0.82, 0.85
+# and 0.88 (runs/015), but at 0.85 seven edges under the trace SRAM came
+# short by two or three tracks on a later synthesis (runs/020), and 0.82
+# routes. The south strip is held to a fifth, but for the i/o
 # blocks and room beside them for their clock tree. Every i/o register has a
 # gap beside it where its port buffer is placed, so that the strip's few
 # horizontal tracks are not spent on the way from pin to buffer to register.
-set place_density 0.85
+set place_density 0.82
 set strip_density 20
 set port_buffer_gap 2.88
 set port_buffer_room 48.0
@@ -99,10 +101,12 @@ set clock_trunk_cell sg13g2_buf_8
 set clock_trunk_offset 12.0
 set clock_trunk_nets {clk_sample_north clk_sample_io}
 # The i/o registers' clock passes through a chain of the trunk's buffers
-# beside the mux. Six (as many as the trunk) left them 0.61 ns ahead of the
-# mean at the slow corner, and asking the tree builder for the difference
-# did not converge (runs/017); each buffer adds about 0.1 ns.
-set io_clock_buffers 12
+# beside the mux, to stand as late as the partitions' registers. Six (as many
+# as the trunk) left them 0.61 ns ahead of the mean at the slow corner, and
+# asking the tree builder for the difference did not converge (runs/017);
+# each buffer adds about 0.1 ns. Twelve matched the partition before its
+# tree came 0.19 ns shorter; since then ten do (runs/020).
+set io_clock_buffers 10
 set clock_trunk_pattern clk_trunk_*
 
 # clock tree
@@ -118,6 +122,13 @@ set test_clock_tolerance 0.1
 # repair keeps setup slack in hand for the long wires of the strips, which
 # sign-off reads slower (see eco below)
 set setup_margin 0.2
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance.
+# At the default price of area and effort the top's repairs left 0.007 ns
+# after the ECO and sign-off missed by 0.55 ns on the RLS engine; with area
+# priced low (there is a third of the core free) and high effort the ECO
+# ends at +0.156 ns and sign-off at +0.111 ns (runs/020).
+set repair_area_per_period 20
+set repair_effort high
 set hold_margin 0.1
 set slew_margin 20
 set cap_margin 20

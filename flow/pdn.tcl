@@ -55,34 +55,35 @@ if {$level eq "dgm_part"} {
   }
 }
 
-# five supply taps a rail on the northmost TopMetal2 strap of each net
+# the supply taps that the grid drew, from their bus to the north edge
 proc add_taps {net_name} {
   set net [$::block findNet $net_name]
-  set top_box ""
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
-        continue
-      }
-      if {$top_box eq "" || [$box yMax] > [$top_box yMax]} {
-        set top_box $box
-      }
-    }
-  }
   set bterm [$::block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
   }
   $bterm setSigType [$net getSigType]
-  set layer [$::tech findLayer TopMetal2]
+  set die_top [[$::block getDieArea] yMax]
   set half [expr {[dbu $::tap_width] / 2}]
   set taps {}
-  for {set k 0} {$k < $::tap_count} {incr k} {
-    set center [expr {round([[$::block getDieArea] xMax] * ($k + 0.5) / $::tap_count)}]
+  foreach center [dict get $::tap_centers $net_name] {
+    set x [dbu $center]
+    set tap ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box yMax] == $die_top
+            && [$box xMin] == $x - $half && [$box xMax] == $x + $half} {
+          set tap $box
+        }
+      }
+    }
+    if {$tap eq ""} {
+      error "pdn: no $net_name tap drawn at x $center um"
+    }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer [expr {$center - $half}] [$top_box yMin] [expr {$center + $half}] [$top_box yMax]
+    odb::dbBox_create $pin [$tap getTechLayer] [$tap xMin] [$tap yMin] [$tap xMax] [$tap yMax]
     $pin setPlacementStatus FIRM
-    lappend taps [list [um $center] [um [expr {([$top_box yMin] + [$top_box yMax]) / 2}]]]
+    lappend taps [list $center [um [expr {([$tap yMin] + [$tap yMax]) / 2}]]]
   }
   return $taps
 }

@@ -68,8 +68,28 @@ set vdd_bus_y0 [expr {$vdd_bus_y1 - $bus_height}]
 set vss_bus_y1 [expr {$vdd_bus_y0 - $bus_space}]
 set vss_bus_y0 [expr {$vss_bus_y1 - $bus_height}]
 set vdd_trunk_top [expr {$vss_bus_y0 - $bus_space}]
-draw_box VDD TopMetal2 0 $vdd_bus_y0 $die_width $vdd_bus_y1
 draw_box VSS TopMetal2 0 $vss_bus_y0 $die_width $vss_bus_y1
+
+# Supply taps run from their bus to the north edge, so that the chip's
+# TopMetal2 reaches each of them there. The VSS taps stand between the VDD
+# taps and cross the VDD bus through gaps in it; the VDD trunks' TopMetal1
+# jumpers feed every piece of the bus.
+set tap_half [expr {$tap_width / 2.0}]
+set tap_centers [dict create]
+for {set k 0} {$k < $tap_count} {incr k} {
+  dict lappend tap_centers VDD [expr {round($die_width * ($k + 0.25) / $tap_count / 0.48) * 0.48}]
+  dict lappend tap_centers VSS [expr {round($die_width * ($k + 0.75) / $tap_count / 0.48) * 0.48}]
+}
+set x 0.0
+foreach center [dict get $tap_centers VSS] {
+  draw_box VDD TopMetal2 $x $vdd_bus_y0 [expr {$center - $tap_half - $bus_space}] $vdd_bus_y1
+  draw_box VSS TopMetal2 [expr {$center - $tap_half}] $vss_bus_y0 [expr {$center + $tap_half}] $die_height
+  set x [expr {$center + $tap_half + $bus_space}]
+}
+draw_box VDD TopMetal2 $x $vdd_bus_y0 $die_width $vdd_bus_y1
+foreach center [dict get $tap_centers VDD] {
+  draw_box VDD TopMetal2 [expr {$center - $tap_half}] $vdd_bus_y0 [expr {$center + $tap_half}] $die_height
+}
 
 # strips: the rows above and below the partitions
 set partition_boxes [lmap inst [insts_of_master dgm_part] {$inst getBBox}]

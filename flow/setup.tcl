@@ -43,6 +43,12 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# repair settings that only the layout tool names
+set repair_hook [file join $flow_dir .. tools repair_hook.tcl]
+if {[file exists $repair_hook]} {
+  source $repair_hook
+}
 set dbu [$block getDefUnits]
 
 proc um {value} {
