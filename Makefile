@@ -38,7 +38,8 @@ FLOW_SHARED_dgm_top = $(FLOW_SHARED)
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
         views-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top \
-        handoff handoff-part handoff-top cut-table pictures ci-route ci ci-front ci-flow ci-early ci-layout ci-floorplan signoff clean FORCE
+        handoff handoff-part handoff-top cut-table pictures ci-route ci ci-checks ci-front ci-front-dgm_part ci-front-dgm_top \
+        ci-flow ci-early ci-layout ci-floorplan signoff signoff-steps $(foreach name,$(STEP_NAMES),step-$(name)) clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -145,9 +146,12 @@ $(TOP_VIEWS)/views.hash: $(BUILD)/dgm_top/final.odb FORCE
 	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_top.cfg.tcl $(FLOW_SHARED) $(SDC_FILES_dgm_top) constraints/dgm_top_func.sdc $< $(VIEW_FILES),$(VIEW_CORNERS) $(TOOL_VERSIONS))
 
 $(TOP_VIEWS)/dgm_top_slow.lib: $(TOP_VIEWS)/views.hash
-	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,slow,$@,$(TOP_VIEWS)/dgm_top.lef,$(BUILD)/dgm_top/logs/views_slow.log)
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,slow,$@,,$(BUILD)/dgm_top/logs/views_slow.log)
 
-$(TOP_VIEWS)/dgm_top.lef: $(TOP_VIEWS)/dgm_top_slow.lib
+# the top's abstract keeps its supply taps open on their own layer
+$(TOP_VIEWS)/dgm_top.lef: $(BUILD)/dgm_top/final.odb scripts/handoff/top_abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,dgm_top,scripts/handoff/top_abstract.tcl,$<,$@,$(SDC_dgm_top),$(BUILD)/dgm_top/logs/abstract.log)
 
 $(TOP_VIEWS)/dgm_top_typ.lib: $(TOP_VIEWS)/views.hash
 	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,typ,$@,,$(BUILD)/dgm_top/logs/views_typ.log)
@@ -166,7 +170,11 @@ HANDOFF_LEF_dgm_top := $(TOP_VIEWS)/dgm_top.lef
 
 # supply pins of the abstracts: the partition's straps, the top's taps
 HANDOFF_SUPPLY_dgm_part := --supply-layer $(shell sed -n 's/^set supply_pin_layer //p' flow/dgm_part.cfg.tcl)
-HANDOFF_SUPPLY_dgm_top := --supply-layer TopMetal2 --supply-count $(shell sed -n 's/^set tap_count //p' flow/dgm_top.cfg.tcl)
+HANDOFF_SUPPLY_dgm_top := --supply-layer TopMetal2 --supply-count $(shell sed -n 's/^set tap_count //p' flow/dgm_top.cfg.tcl) \
+  --supply-edge north
+
+# the top's GDS holds the partition's own
+HANDOFF_GDS_BLOCKS_dgm_top := --block dgm_part=$(BUILD)/dgm_part/final.gds
 
 # cell views for reading the netlists: pins from the LEFs, functions from
 # the typical Liberty
@@ -183,11 +191,23 @@ HANDOFF_NEEDS_dgm_top := handoff-part
 # the flow extracts at one RC corner, so one SPEF serves every corner
 HANDOFF_NOTES := --note "one SPEF: the final stage extracts at the single RC corner of the platform's rcx_patterns.rules, so it serves slow, typical and fast"
 
+# each sign-off mode's constraints as the routed layout resolves them, so
+# that they need no helper script
+HANDOFF_MODES := func scan_shift scan_capture mbist
+
+define mode_sdc_rule
+$(BUILD)/$(1)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb scripts/handoff/mode_sdc.tcl $$(SDC_FILES_$(1)) constraints/$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	$$(call run_layout,$(1),scripts/handoff/mode_sdc.tcl,$$<,$$@,constraints/$(1)_$(2).sdc,$(BUILD)/$(1)/logs/sdc_$(2).log)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rule,$(level),$(mode)))))
+
 define handoff_rule
 $(BUILD)/$(1)/final_supply.v: $(BUILD)/$(1)/final.odb scripts/handoff/supply_netlist.tcl
 	$$(call run_layout,$(1),scripts/handoff/supply_netlist.tcl,$$<,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/final_supply.log)
 
-handoff-$(2): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_supply.v $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_NEEDS_$(1))
+handoff-$(2): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_supply.v $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_NEEDS_$(1)) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/sdc/$(1)_$(mode).sdc)
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -197,8 +217,12 @@ handoff-$(2): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_supply.v $$(HANDOFF_VI
 	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
 	@set -o pipefail; failed=""; \
-	python3 scripts/handoff/mode_constraints.py signoff/$(1).toml --out $(HANDOFF)/$(1) || failed="$$$$failed constraints"; \
+	python3 scripts/handoff/mode_constraints.py signoff/$(1).toml --out $(HANDOFF)/$(1) \
+	  --resolved $(BUILD)/$(1)/sdc || failed="$$$$failed constraints"; \
+	python3 scripts/handoff/check_gds.py --level $(1) --gds $(BUILD)/$(1)/final.gds --def $(BUILD)/$(1)/final.def \
+	  $$(HANDOFF_GDS_BLOCKS_$(1)) | tee $(HANDOFF)/$(1)/gds_check.txt || failed="$$$$failed gds"; \
 	python3 scripts/handoff/check_abstract.py --level $(1) --def $(BUILD)/$(1)/final.def --lef $$(HANDOFF_LEF_$(1)) \
+	  --liberty $$(filter %.lib,$$(HANDOFF_VIEWS_$(1))) \
 	  $$(HANDOFF_SUPPLY_$(1)) | tee $(HANDOFF)/$(1)/abstract_check.txt || failed="$$$$failed abstract"; \
 	python3 scripts/handoff/check_supply_netlist.py --level $(1) --netlist $(BUILD)/$(1)/final.v \
 	  --supply-netlist $(BUILD)/$(1)/final_supply.v --def $(BUILD)/$(1)/final.def \
@@ -245,11 +269,20 @@ FRONT_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma
 # levels that have routed once and must route in CI
 CI_ROUTED_LEVELS := dgm_part dgm_top
 
-ci: ci-front ci-flow ci-equiv ci-route ci-early ci-layout ci-floorplan
+# The front-end checks of both levels need no layout, so they run beside
+# the flow; the checks on the layout follow it. Each job keeps its own
+# pinned thread count.
+CI_JOBS := 3
 
-ci-front:
-	signoff run signoff/dgm_part.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_part.front
-	signoff run signoff/dgm_top.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_top.front
+ci:
+	$(MAKE) -k -j$(CI_JOBS) ci-checks
+
+ci-checks: ci-front ci-flow ci-equiv ci-route ci-early ci-layout ci-floorplan
+
+ci-front: ci-front-dgm_part ci-front-dgm_top
+
+ci-front-%:
+	signoff run signoff/$*.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/$*.front
 
 ci-flow: final-part views-part place-top
 	$(if $(filter dgm_top,$(CI_ROUTED_LEVELS)),$(MAKE) final-top,$(MAKE) final-top || echo "dgm_top has not routed yet: its flow goes as far as it goes")
@@ -280,27 +313,80 @@ ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py dgm_top
 
 # Sign-off from a clean build: every level to GDS with its ECO stage, the
-# sign-off at each level (partition first) and the project's own checks on
-# the final netlists. Every step runs; make fails at the end if one failed.
-OWN_CHECKS := scripts/hold_buffer_area.py scripts/scan_shift_sim.py scripts/bist_sim.py tests/netlist/run_xcheck.py scripts/flat_timing.tcl
+# sign-off at each level and the project's own checks on the final
+# netlists. Steps that need nothing of each other run side by side: the
+# partition's sign-off beside the top's flow, and the own checks beside the
+# top's sign-off. Every step runs; each leaves its outcome and log in
+# $(BUILD)/steps, and make fails at the end if one failed.
+SIGNOFF_JOBS := 4
+# cores of each sign-off run, pinned; SIGNOFF_ARGS=--record writes a run's
+# figures into runs/signoff.csv in place of comparing them
+SIGNOFF_CORES := 6
+SIGNOFF_ARGS ?=
+STEPS := $(BUILD)/steps
+STEP_NAMES := flow-part signoff-part flow-top signoff-top drop-sum hold-area scan-shift bist xcheck flat-timing handoff
+PART_RESULTS := $(BUILD)/dgm_part/final.gds $(VIEW_FILES)
+
+# $(call step,name,command): runs the command, keeps its outcome
+define step
+	@mkdir -p $(STEPS)
+	@echo "step $(1) started $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if ( $(2) ) > $(STEPS)/$(1).log 2>&1; then outcome=pass; else outcome=fail; fi; \
+	echo "$$outcome $$(( $$(date +%s) - start )) s" > $(STEPS)/$(1); \
+	echo "step $(1): $$outcome after $$(( $$(date +%s) - start )) s"; \
+	[ $$outcome = pass ] || tail -15 $(STEPS)/$(1).log
+endef
+
+step-flow-part:
+	$(call step,flow-part,$(MAKE) final-part views-part && sha256sum $(PART_RESULTS) > $(STEPS)/part_results.sha256)
+
+step-signoff-part: step-flow-part
+	$(call step,signoff-part,signoff run signoff/dgm_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS))
+
+step-flow-top: step-flow-part
+	$(call step,flow-top,$(MAKE) final-top)
+
+# the top's run must read the partition's GDS and views that its run judged
+step-signoff-top: step-signoff-part step-flow-top
+	$(call step,signoff-top,sha256sum --check --quiet $(STEPS)/part_results.sha256 && signoff run signoff/dgm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS))
+
+step-drop-sum: step-signoff-part step-signoff-top
+	$(call step,drop-sum,python3 scripts/drop_sum.py --part $(BUILD)/signoff/dgm_part/report.json --top $(BUILD)/signoff/dgm_top/report.json)
+
+step-hold-area: step-flow-top
+	$(call step,hold-area,python3 scripts/hold_buffer_area.py $(BUILD)/dgm_part/final.def $(BUILD)/dgm_top/final.def)
+
+step-scan-shift: step-flow-top
+	$(call step,scan-shift,python3 scripts/scan_shift_sim.py --stage final)
+
+step-bist: step-flow-top
+	$(call step,bist,python3 scripts/bist_sim.py --stage final)
+
+step-xcheck: step-flow-top
+	$(call step,xcheck,python3 tests/netlist/run_xcheck.py --stage final)
+
+step-flat-timing: step-flow-top
+	$(call step,flat-timing,$(call run_flat_timing,scripts/flat_timing.tcl,final))
+
+step-handoff: step-flow-top
+	$(call step,handoff,$(MAKE) handoff pictures)
+
+signoff-steps: $(foreach name,$(STEP_NAMES),step-$(name))
 
 signoff:
 	$(MAKE) clean
-	@failed=""; \
-	$(MAKE) final-part views-part || failed="$$failed flow:dgm_part"; \
-	signoff run signoff/dgm_part.toml || failed="$$failed signoff:dgm_part"; \
-	$(MAKE) final-top || failed="$$failed flow:dgm_top"; \
-	signoff run signoff/dgm_top.toml || failed="$$failed signoff:dgm_top"; \
-	$(MAKE) handoff pictures || failed="$$failed handoff"; \
-	for check in $(OWN_CHECKS); do \
-	  case $$check in \
-	    scripts/hold_buffer_area.py) python3 $$check $(BUILD)/dgm_part/final.def $(BUILD)/dgm_top/final.def ;; \
-	    scripts/scan_shift_sim.py|scripts/bist_sim.py|tests/netlist/run_xcheck.py) python3 $$check --stage final ;; \
-	    scripts/flat_timing.tcl) $(call run_flat_timing,$$check,final) ;; \
-	  esac || failed="$$failed $$check"; \
+	@start=$$(date +%s); \
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-steps; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s at commit $$(git rev-parse --short HEAD 2> /dev/null || echo unknown)"; \
+	failed=""; \
+	for name in $(STEP_NAMES); do \
+	  outcome=$$(cut -d' ' -f1 $(STEPS)/$$name 2> /dev/null || echo missing); \
+	  printf '%-14s %s\n' $$name "$$(cat $(STEPS)/$$name 2> /dev/null || echo 'did not run')"; \
+	  [ "$$outcome" = pass ] || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/handoff
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/steps $(BUILD)/flat_timing
