@@ -10,14 +10,23 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into build/handoff/LEVEL:
-the GDS, the abstract LEF, a Liberty view per corner (slow 1.08 V 125 C,
-typical 1.20 V 25 C, fast 1.32 V -40 C), the final netlists with and
-without supply pins, the SPEF (the kit's extraction rules have one RC
-corner, so one SPEF serves every corner), the constraints of every
-sign-off mode, the scan chain definitions and the results of the scan-shift
-and memory BIST simulations on the final netlists. manifest.txt names the
-commit and the run that made each file. The partition's views are needed
-only to time or verify the top flat; the chip sees the top.
+the GDS (the top's holds the partition's own layout), the DEF, the abstract
+LEF, a Liberty view per corner (slow 1.08 V 125 C, typical 1.20 V 25 C,
+fast 1.32 V -40 C, each written in a session of its own), the final
+netlists with and without supply pins, and the SPEF (the kit's extraction
+rules have one RC corner, so one SPEF serves every corner). The constraints
+of every sign-off mode are given twice. constraints/ holds them as written,
+with the files that they source and their order in modes.txt.
+sdc/LEVEL_MODE.sdc holds them as the routed layout resolves them, with each
+port budget referred to a named register, so that they need no helper
+script. LEVEL_chains.json defines the 16 scan chains, with the partitions'
+segments under their instance names, and simulations.txt gives the
+scan-shift and March C- results on the final netlists. Each view is checked
+against the layout that it was written from, in gds_check.txt,
+abstract_check.txt (which also covers the Liberty views), supply_check.txt
+and chains.txt. manifest.txt lists every file with its SHA-256, the run that
+made it and the commit. The partition's views are needed only to time or
+verify the top flat; the chip sees the top.
 
 Outline and pins
 ----------------
@@ -36,8 +45,10 @@ AHB-Lite pins, clk_fabric and rst_fabric_n are on the north edge west of
 the seed table, the TAP pins, tck and trst_n east of the trace, and the
 scan and test_mode pins on the rest of the north edge.
 
-The abstract obstructs Metal1 to TopMetal1 over the whole die and carries
-the supply taps on TopMetal2; the chip routes nothing through the block.
+The abstract obstructs Metal1 to TopMetal1 over the whole die. On
+TopMetal2 it obstructs the grid's trunks and buses and leaves the five taps
+of each rail open; these are its only supply pins. The chip routes no
+signal through the block.
 
 Clocks and budgets
 ------------------
@@ -91,8 +102,12 @@ Memory BIST). A test takes about 17.2 us.
 Power
 -----
 
-VDD and VSS enter through five TopMetal2 taps a rail on the buses along the
-north edge; these are the block's only supply pins. TopMetal2 is used for
+VDD and VSS enter through five TopMetal2 taps a rail, 30 um wide, each
+running from its bus to the north edge, so that the chip's TopMetal2 meets
+it there. The VDD taps are centred at 0.05, 0.25, 0.45, 0.65 and 0.85 of the die's
+width and the VSS taps between them at 0.15, 0.35, 0.55, 0.75 and 0.95.
+Each VSS tap crosses the VDD bus, which lies north of the VSS bus, through
+a gap of its own. TopMetal2 is used for
 power only inside the block. The static drop at the peak workload (all
 eight channels in overlap, the RLS engine updating every slot) is
 budgeted at 1.6% of the supply, 1.0% in the top's grid and 0.6% in a
