@@ -281,8 +281,12 @@ ci-checks: ci-front ci-flow ci-equiv ci-route ci-early ci-layout ci-floorplan
 
 ci-front: ci-front-dgm_part ci-front-dgm_top
 
-ci-front-%:
-	signoff run signoff/$*.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/$*.front
+# explicit rules: make searches no pattern rule for a phony target
+ci-front-dgm_part:
+	signoff run signoff/dgm_part.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_part.front
+
+ci-front-dgm_top:
+	signoff run signoff/dgm_top.toml --only $(FRONT_CHECKS) --out $(BUILD)/signoff/dgm_top.front
 
 ci-flow: final-part views-part place-top
 	$(if $(filter dgm_top,$(CI_ROUTED_LEVELS)),$(MAKE) final-top,$(MAKE) final-top || echo "dgm_top has not routed yet: its flow goes as far as it goes")
