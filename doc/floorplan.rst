@@ -13,8 +13,12 @@ The synthesized partition has 395,800 um2 of standard cells and 356,560 um2 of
 SRAM. The scan swap adds 3.84 um x 3.78 um to each register (61,400 um2), so
 the placed content is about 813,800 um2. At 62% utilization the core is
 1.313 mm2, and at 1.5:1 standing the partition is 936.00 um by 1402.38 um
-(371 rows of 3.78 um, 1,950 sites of 0.48 um). The floorplan stage reports 62%
-and placement 64%.
+(371 rows of 3.78 um, 1,950 sites of 0.48 um). The first and last rows are
+left out, since their rails would lie half outside the outline, and every
+row starts and ends one site in from the west and east edges, since a
+cell's well reaches 0.24 um past its side; nothing of the partition then
+lies outside its outline (runs/020). The floorplan stage reports 62% and
+placement 64%.
 
 All signal pins of an SRAM lie on its south edge in R0, so each macro faces a
 logic band with that edge. From south to north:
@@ -23,9 +27,9 @@ logic band with that edge. From south to north:
 band               orientation    position (lower left, um)
 ================== ============== ==================================================
 gain table         MX             (151.52, 0.00), flush south and east
-band A             logic          y 118.78 to 767.34
-history window 0   R0             (233.17, 782.46), flush east
-history window 1   MX             (233.17, 919.43), back to back with window 0
+band A             logic          y 118.78 to 763.56
+history window 0   R0             (233.17, 778.68), flush east
+history window 1   MX             (233.17, 919.43), one row above window 0
 band B             logic          y 1073.52 to 1283.60 (211.68 um planned)
 coefficient table  R0             (339.52, 1283.60), flush north and east
 ================== ============== ==================================================
@@ -129,7 +133,7 @@ strips and channels  bands as in Partition outline              south strip 68.0
                                                                 309.96 um, west margin 40 um, channels
                                                                 40 um, east margin 20 um
 macros, lower left   gain table MX (151.52, 0.00), history      u_part0 to u_part3 R0 at x = 40, 1,016,
-                     windows R0 (233.17, 782.46) and MX         1,992 and 2,968 um, y = 68.04 um; trace
+                     windows R0 (233.17, 778.68) and MX         1,992 and 2,968 um, y = 68.04 um; trace
                      (233.17, 919.43), coefficient table R0     R0 (588.48, 1,661.60); seed table R0
                      (339.52, 1,283.60)                         (2,824.32, 1,661.60)
 data pins            west edge, Metal3, channel 0 then 1 from   south edge, Metal2, 0.96 um pitch, in
@@ -141,8 +145,8 @@ data pins            west edge, Metal3, channel 0 then 1 from   south edge, Meta
 other pins           north edge, Metal2 and Metal4              north edge: AHB-Lite, clk_fabric and
                                                                 rst_fabric_n west of the seed table, TAP,
                                                                 tck and trst_n east of the trace
-supply pins          TopMetal1 straps, 3 um at a 30 um pitch    five TopMetal2 taps a rail on the north
-                                                                buses
+supply pins          TopMetal1 straps, 3 um at a 30 um pitch    five TopMetal2 taps a rail, from its bus
+                                                                to the north edge
 ==================== ========================================== ============================================
 
 Sample reset trunk
@@ -249,10 +253,15 @@ and a VSS bus of 30 um lies 5 um below it. The VSS trunks end in the VSS bus.
 The VDD trunks end 5 um below the VSS bus and reach the VDD bus over
 TopMetal1 straps of 3 um, which also feed the rails under the buses. Under
 every VSS trunk a TopMetal1 strap likewise runs from the VSS bus to the die
-edge. The five taps of each rail sit on its bus, at the centres
-of five equal parts of the edge. The rails along the north and south die
-edges lie half outside the die, so the TopMetal1 straps at both edges reach
-0.9 um beyond it to enclose the rails' vias.
+edge. Each rail has five taps of 30 um, which run from its bus to the north
+edge so that the chip's TopMetal2 meets them there: the VDD taps at 0.05,
+0.25, 0.45, 0.65 and 0.85 of the die's width, and the VSS taps between them
+at 0.15, 0.35, 0.55, 0.75 and 0.95, each crossing the VDD bus through a gap
+5 um wider on each side than itself. The TopMetal1 straps under the VDD
+trunks feed every piece of the VDD bus. First drawn, the VSS taps sat on
+the VSS bus under the unbroken VDD bus, where no chip wire could reach them
+(runs/020). No row lies along the north or south die edge, so every rail
+stays inside the die.
 
 The metal follows from the current. The top draws I = 0.29 A a rail (four
 partitions at 57 mA and 63 mA in the strips), and 1.0% of 1.08 V is 10.8 mV.
