@@ -371,7 +371,9 @@ if {$level eq "dgm_top"} {
     set edge_y [expr {$die_height - $h}]
     set rows_y [snap_down [expr {$edge_y - $pin_gap - $row_height}] $row_height]
     place_dout_rows $macro $rows_y -$row_height
-    pin_keepout $x [expr {$x + $w}] $edge_y $rows_y -1
+    # the keep-out reaches under both halos, since the macro's well comes
+    # 0.225 um below its edge and a cell at its corner broke NW.b1
+    pin_keepout [expr {$x - $macro_halo}] [expr {$x + $w + $macro_halo}] $edge_y $rows_y -1
     hard_blockage [expr {$x - $macro_halo}] $edge_y $x $die_height
     hard_blockage [expr {$x + $w}] $edge_y [expr {$x + $w + $macro_halo}] $die_height
   }
