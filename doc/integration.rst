@@ -112,7 +112,9 @@ power only inside the block. The static drop at the peak workload (all
 eight channels in overlap, the RLS engine updating every slot) is
 budgeted at 1.6% of the supply, 1.0% in the top's grid and 0.6% in a
 partition; the chip's grid must hold the tap voltages within its own share.
-The figures measured by the sign-off stand in the README.
+In the make signoff run of runs/020 (commit 4b44389) the top's grid
+dropped 0.337% on VDD and 0.512% on VSS and a partition's 0.032% and
+0.038%, 0.369% and 0.550% together, with the taps held ideal.
 
 Software bring-up
 -----------------

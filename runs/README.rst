@@ -210,3 +210,13 @@ last recorded sign-off run.
      - 4,188 DRC markers
      - 776,414
      - 8fcda29
+   * - 020 closure, make signoff
+     - both
+     - make signoff: partition SIGNOFF PASS; top SIGNOFF FAIL (drc 4, clocks, electrical)
+     - +0.800 (dgm_part), +0.111 (dgm_top)
+     - 0
+     - +0.059 (dgm_part), +0.040 (dgm_top)
+     - none short at 0.82
+     - 0 (dgm_part), 4 NW.b1 (dgm_top)
+     - 491,750 (dgm_part), 745,689 (dgm_top)
+     - 4b44389

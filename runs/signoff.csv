@@ -1,31 +1,31 @@
 name,figure,value
 dgm_part,bench_latency_cycles,14
 dgm_part,bench_merged_msps,1200
-dgm_part,cell_area_um2,495498
-dgm_part,core_area_um2,1.31263e+06
+dgm_part,cell_area_um2,491750
+dgm_part,core_area_um2,1.30421e+06
 dgm_part,die_area_um2,1.31263e+06
 dgm_part,excepted_endpoints,2464
 dgm_part,exceptions,14
-dgm_part,hold_slack_ns,0.067784
+dgm_part,hold_slack_ns,0.059217
 dgm_part,max_delays_ns,46.666
 dgm_part,period_ns,6.666
-dgm_part,power_mw,31.7071
-dgm_part,setup_slack_ns,0.902349
+dgm_part,power_mw,30.2136
+dgm_part,setup_slack_ns,0.799717
 dgm_part,synth_cells,23526
 dgm_part,timed_endpoints,37418
-dgm_part,wire_length_um,1.63381e+06
+dgm_part,wire_length_um,1.64522e+06
 dgm_top,bench_latency_cycles,14
 dgm_top,bench_merged_msps,1200
-dgm_top,cell_area_um2,776414
-dgm_top,core_area_um2,6.95655e+06
+dgm_top,cell_area_um2,745689
+dgm_top,core_area_um2,6.95484e+06
 dgm_top,die_area_um2,6.98621e+06
-dgm_top,excepted_endpoints,8888
+dgm_top,excepted_endpoints,8880
 dgm_top,exceptions,25
-dgm_top,hold_slack_ns,0.092462
+dgm_top,hold_slack_ns,0.040288
 dgm_top,max_delays_ns,56.666
 dgm_top,period_ns,6.666
-dgm_top,power_mw,75.3215
-dgm_top,setup_slack_ns,0.053904
-dgm_top,synth_cells,42577
-dgm_top,timed_endpoints,52354
-dgm_top,wire_length_um,3.70297e+06
+dgm_top,power_mw,188.717
+dgm_top,setup_slack_ns,0.110902
+dgm_top,synth_cells,41978
+dgm_top,timed_endpoints,52350
+dgm_top,wire_length_um,3.65289e+06
