@@ -146,6 +146,13 @@ partition's chain is listed in place under its instance name.
 
 signoff/pending lists each miss with its figure and cause. The rest:
 
+- The top's sign-off misses (runs/020): four NW.b1 markers, whose cause
+  is fixed on main on a layout that gives setup -0.376 ns in the sign-off's
+  slack check and 3.52% hold buffers and has had no whole sign-off;
+  clk_sample port skew of 0.697 ns at the i/o registers, which a longer
+  clock chain would mend at the cost of scan-mode hold buffers; one pin 2%
+  over its capacitance limit, added by the ECO stage, which checks limits
+  without the other stages' margin.
 - Release 1.0 is not made: its `signoff run --release` at each level takes
   about as long again as make signoff and was not run on the build of the
   make signoff run in runs/020.
