@@ -30,6 +30,48 @@ if {[string trim $limits] ne ""} {
   incr misses
 }
 
+# Slew and capacitance kept within the other stages' margins of their
+# limits: sign-off reads the slow corner's capacitance 1.12 times, and a
+# pin at 273 fF here was 305.6 fF there against 300 (runs/020). The least
+# slack of each check as a share of its limit.
+proc limits_short {} {
+  set short {}
+  foreach {check margin} [list capacitance $::cap_margin slew $::slew_margin] {
+    set share [sta::max_${check}_check_slack_limit]
+    if {$share < $margin / 100.0} {
+      lappend short [format "%s %.1f%% of its limit in hand, %s%% asked" $check [expr {100 * $share}] $margin]
+    }
+  }
+  return $short
+}
+set route_args [list -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] 1]]
+set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+if {[llength [limits_short]]} {
+  puts "eco: [join [limits_short] {; }]"
+  incr misses
+}
+
+# repair_design with the margins, on the extracted wires, and the nets that
+# it changed routed again
+proc repair_limits {} {
+  global build signal_layers route_args design_args rc_rules
+  set short [limits_short]
+  if {![llength $short]} {
+    return
+  }
+  puts "eco: [join $short {; }], repaired with the margins"
+  global_route -start_incremental
+  repair_design {*}$design_args
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $build/reports/7_eco_drc.rpt
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+  set short [limits_short]
+  puts "eco: after the repair of limits: [expr {[llength $short] ? [join $short {; }] : "within the margins"}]"
+}
+
 if {$misses == 0} {
   puts "eco: slack and limits are met on extracted wires, the routed database stands"
   file copy -force $build/7_eco_before.metrics $build/7_eco.metrics
@@ -37,11 +79,15 @@ if {$misses == 0} {
   note_drc 7_eco $build/reports/7_eco_drc.rpt
 } else {
   # repairs on extracted wires, each round rerouted and extracted again
-  repair_routed_timing -setup_margin [expr {max($setup_margin, $setup_floor)}] -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rc_rules] \
-    -route_args [list -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] 1]]
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $build/reports/7_eco_drc.rpt
+  # the layout tool's routed repair, from its hook (tools/repair_hook.tcl)
+  if {[info commands routed_repair] eq ""} {
+    error "eco: no routed_repair command; the layout tool's hook is missing"
+  }
+  routed_repair [expr {max($setup_margin, $setup_floor)}] $eco_hold_margin \
+    [list -ext_model_file $rc_rules] $route_args $design_args
+  detailed_route {*}$route_args -output_drc $build/reports/7_eco_drc.rpt
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+  repair_limits
   check_antennas -report_file $build/reports/7_eco_antenna.rpt
   save_stage 7_eco
   extract_parasitics -ext_model_file $rc_rules -for_timing
