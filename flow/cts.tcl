@@ -146,6 +146,81 @@ proc clock_groups {clock} {
   return $result
 }
 
+# Delay buffers at a clock mux's input A0, placed beside the mux, until the
+# registers behind it stand within io_align_tolerance of their clock's mean
+# at the slow corner; each is dont_touch, as the rest of the trunk.
+proc align_io_clock {clock} {
+  global block sample_clock_mux clock_trunk_cell io_align_rounds io_align_tolerance io_align_step io_align_target
+  set mux [$block findInst [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $sample_clock_mux] 0]]
+  set input [$mux findITerm A0]
+  set master [[ord::get_db] findMaster $clock_trunk_cell]
+  set added {}
+  set step $io_align_step
+  set first ""
+  for {set round 0} {$round <= $io_align_rounds} {incr round} {
+    set groups [clock_groups $clock]
+    if {![dict exists $groups [$mux getName]]} {
+      error "align_io_clock: no register of $clock behind [$mux getName]"
+    }
+    set offset [expr {[lindex [dict get $groups [$mux getName]] 1] - $io_align_target}]
+    if {$first eq ""} {
+      set first $offset
+    } elseif {[llength $added]} {
+      set step [expr {($offset - $first) / [llength $added]}]
+    }
+    puts [format "%s round %d: registers behind %s %+.3f ns from the mean and its target %+.3f, %d delay buffers at its input, %.3f ns each" \
+      $clock $round [$mux getName] [expr {$offset + $io_align_target}] $io_align_target [llength $added] $step]
+    if {abs($offset) <= $io_align_tolerance || $round == $io_align_rounds || $step <= 0} {
+      break
+    }
+    set count [expr {int(round(-$offset / $step))}]
+    if {$count > 0} {
+      # beside the i/o registers' own delay chain, where placement found
+      # room: rows next to the mux are kept clear for the port buffers
+      set anchor [$block findInst clk_io_delay_0]
+      set location [[expr {$anchor ne "NULL" ? $anchor : $mux}] getLocation]
+      for {set k 0} {$k < $count} {incr k} {
+        set index [llength $added]
+        set buffer [odb::dbInst_create $block $master clk_io_delay_f$index]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        set net [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        set out [odb::dbNet_create $block clk_io_delay_f_net_$index]
+        [$buffer findITerm X] connect $out
+        $input connect $out
+        lappend added $buffer
+      }
+    } elseif {$count < 0} {
+      # take buffers out again, from the mux's side
+      for {set k 0} {$k < -$count && [llength $added]} {incr k} {
+        set buffer [lindex $added end]
+        set added [lrange $added 0 end-1]
+        set in_net [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm X] getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        $input connect $in_net
+      }
+    } else {
+      break
+    }
+    detailed_placement
+    foreach buffer $added {
+      set far [expr {[um [expr {abs([lindex [$buffer getLocation] 0] - [lindex $location 0]) + abs([lindex [$buffer getLocation] 1] - [lindex $location 1])}]]}]
+      if {$far > 100.0} {
+        error "align_io_clock: [$buffer getName] placed $far um from its place beside the chain"
+      }
+    }
+  }
+  foreach buffer $added {
+    set_dont_touch [list [[$buffer findITerm X] getNet] [$buffer getName]]
+  }
+  puts "$clock: [llength $added] delay buffers at the input of [$mux getName]"
+}
+
 # clock trees, leaves within the kit's fanout limit
 set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew]
 if {$muxed} {
@@ -158,6 +233,17 @@ if {$muxed} {
   clock_tree_synthesis {*}$tree_options -clk_nets $tree_nets
   if {[llength $port_nets]} {
     clock_tree_synthesis {*}$tree_options -clk_nets $port_nets
+  }
+
+  # The i/o registers' sample clock: their tree starts at the mux beside the
+  # pin, the rest behind the trunk up the central channel, so they stand
+  # early by the trunk. Buffers between the pin and the mux's clock input,
+  # on the sample clock alone (tck reaches the mux's other input), delay
+  # them to the mean of the sample clock's registers: counted from the
+  # offset measured here, each round's count from the delay that the
+  # buffers added so far gave.
+  if {[info exists io_align_clock]} {
+    align_io_clock $io_align_clock
   }
 
   # The builder balances the mux inputs against the spread of the trees

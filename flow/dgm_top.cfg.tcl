@@ -108,14 +108,27 @@ set clock_trunk_nets {clk_sample_north clk_sample_io}
 # tree came 0.19 ns shorter; since then ten do (runs/020).
 set io_clock_buffers 10
 set clock_trunk_pattern clk_trunk_*
+# In the scan modes these ten balance the i/o registers against the rest
+# on tck, which reaches the mux from the north edge; on the sample clock
+# they left the i/o registers 0.66 ns (slow) and 0.33 ns (fast) ahead of the
+# top's mean (runs/021, clock arrival table of the runs/020 layout). The
+# clock tree stage puts delay buffers at the mux's sample clock input until
+# the i/o registers stand at the mean, on the sample clock alone.
+set io_align_clock clk_sample
+set io_align_step 0.1
+set io_align_target 0.0
+set io_align_rounds 3
+set io_align_tolerance 0.05
 
 # clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set sram_clock_lead 0.5
 # tck behind each mux and at the TAP: rounds of the tree and the offset of
-# a group's mean that it accepts
-set test_clock_rounds 3
+# a group's mean that it accepts. With the i/o registers on the sample
+# clock at the mean, three rounds left the fabric registers 0.19 ns early
+# and five 0.18 ns (runs/021), which the hold repair then pays for less.
+set test_clock_rounds 5
 set test_clock_tolerance 0.1
 
 # timing repair
@@ -129,7 +142,10 @@ set setup_margin 0.2
 # ends at +0.156 ns and sign-off at +0.111 ns (runs/020).
 set repair_area_per_period 20
 set repair_effort high
-set hold_margin 0.1
+# Hold repair before the ECO stage keeps 0.05 ns in hand, the ECO stage
+# 0.05 ns on extracted wires: with 0.1 ns the top's hold buffers came to
+# 2.10% of its cell area, with 0.05 ns to 1.98% (runs/021).
+set hold_margin 0.05
 set slew_margin 20
 set cap_margin 20
 
