@@ -328,7 +328,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_CORES := 6
 SIGNOFF_ARGS ?=
 STEPS := $(BUILD)/steps
-STEP_NAMES := flow-part signoff-part flow-top signoff-top drop-sum hold-area scan-shift bist xcheck flat-timing handoff
+STEP_NAMES := flow-part signoff-part flow-top signoff-top drop-sum hold-area scan-shift bist xcheck flat-timing clock-table handoff
 PART_RESULTS := $(BUILD)/dgm_part/final.gds $(VIEW_FILES)
 
 # $(call step,name,command): runs the command, keeps its outcome
@@ -371,7 +371,13 @@ step-xcheck: step-flow-top
 	$(call step,xcheck,python3 tests/netlist/run_xcheck.py --stage final)
 
 step-flat-timing: step-flow-top
-	$(call step,flat-timing,$(call run_flat_timing,scripts/flat_timing.tcl,final))
+	$(call step,flat-timing,FLAT_ARRIVALS=1 $(call run_flat_timing,scripts/flat_timing.tcl,final))
+
+# clock arrivals by group, from the flat timing sessions
+step-clock-table: step-flat-timing
+	$(call step,clock-table,python3 scripts/clock_table.py $(BUILD)/flat_timing \
+	  --title "clock arrivals of the final layout, flat, with the flow's extraction" \
+	  --out $(BUILD)/flat_timing/clock_table.txt)
 
 step-handoff: step-flow-top
 	$(call step,handoff,$(MAKE) handoff pictures)

@@ -203,6 +203,62 @@ if {$clocks eq "propagated"} {
 }
 read_sdc constraints/dgm_top_$mode.sdc
 
+# Clock arrival by group, when FLAT_ARRIVALS is set: for every rising-edge
+# register and macro clock pin, the mean of its early and late arrival of
+# each clock at this corner, as the port budgets' helper takes it, written
+# with the group that the pin's instance belongs to.
+proc arrival_group {name is_macro} {
+  if {[regexp {^(u_part\d)/} $name -> part]} {
+    return [expr {$is_macro ? "${part}_sram" : $part}]
+  }
+  if {$is_macro} {
+    return top_sram
+  }
+  foreach {pattern group} {
+    gen_io* io u_rls* rls u_cfg_master* cfg_master u_mbist* mbist u_tap* tap
+    u_bridge* bridge u_ahb_slave* bridge
+  } {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  return other
+}
+proc write_arrivals {file} {
+  set out [open $file w]
+  puts $out "# mode corner clock group pin arrival_ns"
+  set count 0
+  # the SRAMs' clock pins, which the timer does not count as registers
+  set macro_clocks {}
+  foreach name {A_CLK B_CLK} {
+    set macro_clocks [concat $macro_clocks [get_pins -quiet -hierarchical */$name]]
+  }
+  foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_clocks] {
+    set instance [$pin instance]
+    set cell [get_property $instance ref_name]
+    if {[string match *lgcp* $cell]} {
+      continue
+    }
+    set group [arrival_group [get_full_name $instance] [string match RM_IHPSG13_* $cell]]
+    # the report goes to the report channel, which only a redirect catches
+    sta::redirect_string_begin
+    report_arrival -digits 4 $pin
+    set text [sta::redirect_string_end]
+    foreach {-> clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+      puts $out [format "%s %s %s %s %s %.4f" $::mode $::corner $clock $group [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+      incr count
+    }
+  }
+  close $out
+  puts "clock arrivals: $count pins and clocks in $file"
+  if {$count == 0} {
+    give_up "no clock arrival found"
+  }
+}
+if {[setting FLAT_ARRIVALS ""] ne ""} {
+  write_arrivals $reports/arrivals_${mode}_$corner.txt
+}
+
 # worst slack, the least over the path groups
 proc worst_slack {delay} {
   sta::with_output_to_variable text [list report_checks -path_delay $delay -format slack_only]
