@@ -202,18 +202,50 @@ mux copy                     beside the last buffer (clk_trunk_mux)
 
 The copy drives clk_sample_north, which carries every other sink of the
 clock: the north strip's registers, the SRAMs and the partitions' clock
-pins. Because the north strip's tree starts behind the trunk, the I/O
-registers' clock passes a chain of twelve sg13g2_buf_8 behind the south mux,
-placed freely between the mux and the registers, so that both trees start
-about equally late at every corner; the clock-tree stage builds a tree on
-clk_sample_north and on clk_sample_io, the chain's output. Asking the tree
-builder for the latency instead left the I/O registers 0.6 ns or more ahead
-of the mean arrival that the port budgets count from (runs/017). As with the
-reset trunk, each trunk buffer takes only its own site out of the channel's
-blockage, and the nets of the trunk and the chain are kept from repair. The mux
-copy stands at the trunk's top rather than at its root, because a tree
-built on one mux output would take the trunk for one more leaf of the I/O
-registers, 3.2 ns ahead of the north strip.
+pins. The tree builder takes the partitions' insertion delay from their
+timing views, so their clock pins stand early by it and their registers
+arrive with the north strip's. The I/O registers' clock passes a chain of
+ten sg13g2_buf_8 behind the south mux, placed freely between the mux and the
+registers; the clock-tree stage builds a tree on clk_sample_north and on
+clk_sample_io, the chain's output.
+
+One latency
+~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the top's registers,
+so the groups that exchange data should stand at one latency, in every
+mode. The common latency is that of the north strip's tree behind the
+trunk: the RLS engine holds 4,187 of the top's 4,829 sample registers and
+sets the mean, and a shallower north tree would leave the partitions'
+registers late by their insertion delay. The other groups are brought to
+it:
+
+- In the scan modes tck enters from the north edge and reaches the south
+  mux by a long way, so the chain of ten keeps the I/O registers with the
+  rest on tck. On clk_sample, whose trunk starts at the south pin, the same
+  chain left them 0.66 ns (slow) and 0.33 ns (fast) ahead of the mean
+  (runs/021, table of the runs/020 layout). The clock-tree stage therefore
+  puts delay buffers (sg13g2_buf_8, clk_io_delay_f*) between the pin and the
+  south mux's clk_sample input, where tck does not pass: it measures the I/O
+  registers' offset from the mean at the slow corner, adds buffers for it,
+  and counts again from the delay that these gave (about 0.09 ns each),
+  until the offset is under 0.05 ns. The count follows the layout (five or
+  six on the trial layouts of runs/021). The clocks check's port skew of
+  clk_sample fell from 0.697 ns (runs/020) to 0.062 ns.
+- On tck, the stage then balances the groups behind the muxes and the TAP's
+  registers in up to five rounds of latency asks (see Scan).
+- The SRAMs stand 0.5 ns early on purpose (their read data has the whole
+  period less clock to DOUT, see Partition pins).
+
+The clock arrival table (scripts/clock_table.py over flat timing's
+arrivals, written by make signoff; runs/021) gives the mean and spread of
+each group at both corners in every mode.
+
+As with the reset trunk, each trunk buffer takes only its own site out of
+the channel's blockage, and the nets of the trunk and the chains are kept
+from repair. The mux copy stands at the trunk's top rather than at its root,
+because a tree built on one mux output would take the trunk for one more
+leaf of the I/O registers, 3.2 ns ahead of the north strip.
 
 Power grid
 ----------
@@ -333,9 +365,12 @@ back to their plain flops and stay out of the chains (see the test document).
 In the scan modes tck reaches the I/O registers, the north strip and the
 partitions through the sample clock muxes, the fabric registers through the
 fabric clock mux and the TAP directly. The clock-tree stage builds the trees
-behind the muxes first and then the tree from the tck pin, and in up to three
+behind the muxes first and then the tree from the tck pin, and in up to five
 rounds measures each group's mean tck arrival and asks the tree for the
-offset, until every group lies within 0.1 ns of the others. The stage prints
+offset, until every group lies within 0.1 ns of the others. The TAP's TDO
+register, on the falling edge behind a clock inverter, is left out of its
+group and stands about 1.2 ns ahead of tck's mean at the slow corner
+(runs/021). The stage prints
 the spread of tck arrival over every register at both corners.
 
 A synchronizer's first stage is always followed in its chain by its own second

@@ -128,7 +128,8 @@ proc clock_groups {clock} {
       continue
     }
     with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    # a pin that the rising edge does not reach shows "---"
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
       dict lappend groups [clock_source [sta::sta_to_db_pin $pin]] [list $pin [expr {($early + $late) / 2}]]
     }
   }
