@@ -376,7 +376,7 @@ step-flat-timing: step-flow-top
 # clock arrivals by group, from the flat timing sessions
 step-clock-table: step-flat-timing
 	$(call step,clock-table,python3 scripts/clock_table.py $(BUILD)/flat_timing \
-	  --title "clock arrivals of the final layout, flat, with the flow's extraction" \
+	  --title "clock arrivals of the final layout: flat timing with the flow extraction" \
 	  --out $(BUILD)/flat_timing/clock_table.txt)
 
 step-handoff: step-flow-top
