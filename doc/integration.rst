@@ -69,6 +69,24 @@ tap\_*         16 ns each way, tck          16 ns each way, tck
 scan\_*        not used                     16 ns each way, tck
 ============== ============================ ================================
 
+The mean clock arrival that the budgets count from, at the block's clock
+pins, from sign-off's clocks check of the runs/021 layout (trial 7, equal
+to the cell to that of the make signoff at 2268a0e); the i/o registers
+stand within 0.07 ns of it:
+
+============== ========== ========== ==========
+clock, mode    slow       typical    fast
+============== ========== ========== ==========
+clk_sample     3.157 ns   2.038 ns   1.417 ns
+clk_fabric     0.836 ns   0.528 ns   0.352 ns
+tck, scan      3.449 ns   2.267 ns   1.601 ns
+============== ========== ========== ==========
+
+The top's clock trees were built to the partition's insertion delay that
+its timing views give (minimum and maximum clock tree path at the clock
+pin, at the smallest input slew): 0.78 and 1.46 ns at slow, 0.50 and 0.94
+ns at typical, 0.34 and 0.64 ns at fast (make signoff at 2268a0e).
+
 Resets
 ------
 

@@ -220,3 +220,13 @@ last recorded sign-off run.
      - 0 (dgm_part), 4 NW.b1 (dgm_top)
      - 491,750 (dgm_part), 745,689 (dgm_top)
      - 4b44389
+   * - 021 clock plan, make signoff
+     - both
+     - make signoff: partition SIGNOFF PASS; top SIGNOFF OPEN (clocks: tck port skew at the TAP's TDO register); partition release SIGNOFF PASS
+     - +0.800 (dgm_part), +0.046 (dgm_top)
+     - 0
+     - +0.059 (dgm_part), +0.020 (dgm_top)
+     - none short at 0.82
+     - 0 (both)
+     - 491,750 (dgm_part), 757,210 (dgm_top)
+     - 2268a0e

@@ -14,50 +14,64 @@ SRAMs in all.
 ![dgm_top as routed: the four partitions in dark green with the channels between them, the RLS engine's cells in cyan and its two SRAMs in yellow across the north strip, the i/o registers in magenta in the south strip, other top-level cells in blue](doc/images/dgm_top.png)
 
 The picture is drawn by scripts/layout_picture.tcl (`make pictures`) from the
-top's final DEF of the make signoff run of runs/020 (commit 4b44389). The
+top's final DEF of the make signoff run of runs/021 (commit 2268a0e). The
 power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
 
 The design is not signed off. One `make signoff` from a clean clone of
-4b44389, placed beside the project's checkout, ran to its end in 2 h 32 min
-(runs/020): the partition's sign-off gives SIGNOFF PASS; the top's gives
-SIGNOFF FAIL with 27 checks passing and three failing (four NW.b1 DRC
-markers at the top's own SRAM corners, clk_sample port skew 0.697 ns
-against 0.5 ns at the i/o registers, one pin 2% over its capacitance
-limit). Of the own checks, scan shift, memory BIST, the four-state check,
-the summed static drop and the hand-off views pass; hold-buffer area and
-flat timing fail. The DRC cause is fixed on main after 4b44389, on a layout
-that has not had a whole sign-off. signoff/pending lists every miss with
-its figure and cause. The RTL is frozen at 9b6520e, its last change.
-Figures name the run record in runs/ and the commit that produced them.
+2268a0e, placed beside the project's checkout, ran to its end in 2 h 44 min
+(runs/021): the partition's sign-off gives SIGNOFF PASS; the top's gives
+SIGNOFF OPEN, with 29 checks passing and one open on its pending row:
+clocks, where the port skew of tck in the scan modes at the slow corner is
+1.223 ns against 1.2 ns, at the TAP's falling-edge TDO register. Of the own
+checks, scan shift, memory BIST, the four-state check, the summed static
+drop, the clock table and the hand-off views pass; hold-buffer area
+(2.371% against 2%) and flat timing (hold -0.07 ns into the i/o registers,
+setup -0.02 ns on a scan path between partitions) fail. The partition's
+release run on that build gives SIGNOFF PASS; the top's release run is
+recorded in runs/021. signoff/pending lists every miss with its figure and
+cause. The RTL is frozen at 9b6520e, its last change. Figures name the run
+record in runs/ and the commit that produced them.
+
+Release 1.0 is cut from the build of that make signoff run, commit
+2268a0e (later commits touch only runs/, doc/, signoff/pending and this
+file), although the top is not signed off. On that build the partition's
+`signoff run signoff/dgm_part.toml --release` gives SIGNOFF PASS (30
+checks); the top's release run is recorded in runs/021. The hand-off
+manifests' SHA-256 are 7167d14e…5b52 (dgm_part/manifest.txt) and
+191974935f…25c6 (dgm_top/manifest.txt), in full in runs/021; each names the
+commit "with uncommitted changes", the layout picture that the same run
+redrew. From a clean checkout `make signoff` took 9,831 s, of which `make
+handoff` 124 s.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared) | runs/020, 4b44389 |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; drc (4 NW.b1), clocks (port skew), electrical (1 pin) fail | runs/020, 4b44389 |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | ran to its end in 9,140 s; failed: dgm_top sign-off, hold-buffer area, flat timing | runs/020, 4b44389 |
-| dgm_top DRC markers | none | 4 (runs/019: 4,188 at the partitions' edges) | runs/020, 4b44389 |
-| dgm_top setup / hold slack, sign-off | at least 0 | +0.111 / +0.040 ns | runs/020, 4b44389 |
-| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/020, 4b44389 |
-| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/020, 4b44389 |
-| static drop, VDD / VSS, dgm_top | 1.0% | 0.337% / 0.512% | runs/020, 4b44389 |
-| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.369% / 0.550% (0.461% / 0.688%) | runs/020, 4b44389 |
-| power at the peak workload | | 188.7 mW, each partition at its own run's 30.21 mW | runs/020, 4b44389 |
-| flat timing, every mode, slow and fast | at least 0 | setup met (+0.01 ns); hold -0.14 ns in the scan modes | runs/020, 4b44389 |
-| dgm_top hold buffers | under 2% of cell area | 2.45% (dgm_part 0.77%) | runs/020, 4b44389 |
-| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/020, 4b44389 |
-| hand-off views, both levels | written and checked | pass | runs/020, 4b44389 |
-| dgm_top global route | no overflow | finished without congestion error at density 0.82 (0.85 left seven gcell edges short) | runs/020, 4b44389 |
-| dgm_top router violations | none | 0 | runs/020, 4b44389 |
-| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/020, 4b44389 |
-| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/020, 4b44389 |
-| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/020, 4b44389 |
-| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/020, 4b44389 |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks) | runs/021, 2268a0e |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 pass; clocks open (tck port skew 1.223 ns against 1.2 ns at u_tap.tap_tdo, scan modes, slow) | runs/021, 2268a0e |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | ran to its end in 9,831 s; not met: dgm_top sign-off (OPEN), hold-buffer area, flat timing | runs/021, 2268a0e |
+| dgm_top DRC markers | none | 0 (runs/020: 4 NW.b1) | runs/021, 2268a0e |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.046 / +0.020 ns | runs/021, 2268a0e |
+| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/021, 2268a0e |
+| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/021, 2268a0e |
+| static drop, VDD / VSS, dgm_top | 1.0% | 0.316% / 0.519% | runs/021, 2268a0e |
+| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.349% / 0.557% (0.436% / 0.696%) | runs/021, 2268a0e |
+| power at the peak workload | | 196.4 mW, each partition at its own run's 30.21 mW | runs/021, 2268a0e |
+| flat timing, every mode, slow and fast | at least 0 | setup -0.02 ns (func, slow); hold -0.07 ns (func), -0.11 ns (scan modes) | runs/021, 2268a0e |
+| clk_sample port skew at the i/o registers, slow | 0.5 ns | 0.062 ns (runs/020: 0.697) | runs/021, trial 7 = 2268a0e |
+| dgm_top hold buffers | under 2% of cell area | 2.371% (dgm_part 0.773%) | runs/021, 2268a0e |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/021, 2268a0e |
+| hand-off views, both levels | written and checked | pass | runs/021, 2268a0e |
+| dgm_top global route | no overflow | finished without congestion error at density 0.82 (0.85 left seven gcell edges short) | runs/021, 2268a0e |
+| dgm_top router violations | none | 0 | runs/021, 2268a0e |
+| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/021, 2268a0e |
+| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/021, 2268a0e |
+| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/021, 2268a0e |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/021, 2268a0e |
 | outline | about 2.5:1 | 2.20:1 (Floorplan and power grid, Top outline) | runs/015, 7898a63 |
-| cells, synthesized | about 128,000 | 136,082 (4 x 23,526 + 41,978) | runs/020, 4b44389 |
-| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/020, 4b44389 |
+| cells, synthesized | about 128,000 | 136,082 (4 x 23,526 + 41,978) | runs/021, 2268a0e |
+| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/021, 2268a0e |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
 | CI, clean clone | about 30 min | 22 min 39 s | c03d7b2 |
 
@@ -146,24 +160,24 @@ partition's chain is listed in place under its instance name.
 
 signoff/pending lists each miss with its figure and cause. The rest:
 
-- The top's sign-off misses (runs/020): four NW.b1 markers, whose cause
-  is fixed on main on a layout that gives setup -0.376 ns in the sign-off's
-  slack check and 3.52% hold buffers and has had no whole sign-off;
-  clk_sample port skew of 0.697 ns at the i/o registers, which a longer
-  clock chain would mend at the cost of scan-mode hold buffers; one pin 2%
-  over its capacitance limit, added by the ECO stage, which checks limits
-  without the other stages' margin.
-- Release 1.0 is not made: its `signoff run --release` at each level takes
-  about as long again as make signoff and was not run on the build of the
-  make signoff run in runs/020.
-- The top's hold buffers are 2.45% of its cell area against under 2%
-  (runs/020, signoff/pending). The i/o registers' clock chain trades the
-  delay cells behind the merged outputs against those ahead of the ADC
-  inputs; ten buffers, eleven and twelve gave 2.45%, 3.01% and 2.85%, and the
-  default repair settings 1.72% with a sign-off setup miss.
-- Flat timing misses hold by up to 0.14 ns in the scan modes on paths of the
-  top alone, which the top's sign-off meets; the difference lies in where
-  the mean clock arrival is taken and was not traced further (runs/020).
+- The top's clocks check: tck port skew of 1.223 ns against 1.2 ns in the
+  scan modes at slow (runs/021). The TAP's TDO register, on the falling
+  edge behind a clock inverter, is left out of the tck balancing groups; a
+  trial that asked its inverter for the group's latency moved the layout
+  and stopped at global route with setup -0.194 ns (runs/021, trial 9).
+- The top's hold buffers are 2.371% of its cell area against under 2%
+  (runs/021): with the i/o registers at the mean, the merged outputs and the
+  ADC inputs each still need about 0.15 ns at the fast corner under their
+  min-0 budgets. A later i/o clock and a lower hold margin were tried.
+- Flat timing misses hold by up to 0.11 ns on ADC inputs, which the top's
+  sign-off meets, since flat budgets count from the mean over both levels'
+  registers, and setup by 0.02 ns on a scan path from one partition's
+  lockup latch into the next partition, which the partition's view times
+  better than flat timing (runs/021).
+- The configuration master's read multiplexer (cfg_rdata of the four
+  partitions) is spread over the north strip on one-drive cells; it meets
+  setup by 0.127 ns at sign-off on this layout, and missed on others
+  (runs/021). A register at the partition boundary was not tried.
 - The top's outline is 2.20:1 against about 2.5:1: the partitions' row fixes
   the width, and the north strip needs the height (Floorplan and power grid,
   Top outline; runs/015).
