@@ -39,7 +39,7 @@ Release 1.0 is cut from the build of that make signoff run, commit
 2268a0e (later commits touch only runs/, doc/, signoff/pending and this
 file), although the top is not signed off. On that build the partition's
 `signoff run signoff/dgm_part.toml --release` gives SIGNOFF PASS (30
-checks); the top's release run is recorded in runs/021. The hand-off
+checks); the top's release run had not ended when this was written (its checks so far pass, with gatesim, ir, clocks and mutants still running; runs/021). The hand-off
 manifests' SHA-256 are 7167d14e…5b52 (dgm_part/manifest.txt) and
 191974935f…25c6 (dgm_top/manifest.txt), in full in runs/021; each names the
 commit "with uncommitted changes", the layout picture that the same run
