@@ -241,7 +241,7 @@ top's release run first started at 22:12 stopped in drc, which reads the
 partition's sign-off report (build/signoff/dgm_part/report.json) that the
 make signoff run had not yet written; it was stopped and started again at
 23:19, once that report stood. At 01:16 it had passed lock, design, size,
-placement, antenna, grid, structure, equiv, lvs, crossings, drc, macros,
+placement, antenna, grid, structure, equiv, lvs, crossings, drc,
 routing, parasitics, electrical, slack, corners, coverage, power, bench and
 rtl, and was still running gatesim, ir, clocks and mutants; its verdict is
 not recorded here. Its clocks check is the one that is open in the make
