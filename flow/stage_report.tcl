@@ -22,7 +22,9 @@ proc stage_report {stage} {
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match sg13g2_dlygate* [$master getName]]} {
+    # the hold repair's buffers by name, and every delay cell, as the
+    # project's hold-area check counts them
+    if {[regexp {^hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }
