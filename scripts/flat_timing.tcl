@@ -203,10 +203,14 @@ if {$clocks eq "propagated"} {
 }
 read_sdc constraints/dgm_top_$mode.sdc
 
-# Clock arrival by group, when FLAT_ARRIVALS is set: for every rising-edge
-# register and macro clock pin, the mean of its early and late arrival of
-# each clock at this corner, as the port budgets' helper takes it, written
-# with the group that the pin's instance belongs to.
+# Clock arrival by group, when FLAT_ARRIVALS is set: for every register and
+# macro clock pin, the mean of its early and late arrival of each clock at
+# this corner, as the port budgets' helper takes it, written with the group
+# that the pin's instance belongs to, the clock edge that triggers it and
+# the port groups whose paths it sits on. A register on the falling edge (a
+# falling-edge cell, or a rising-edge cell behind an inverter such as the
+# TAP's TDO register) is written less the falling edge's time in the
+# waveform, so that it compares with the rising-edge registers.
 proc arrival_group {name is_macro} {
   if {[regexp {^(u_part\d)/} $name -> part]} {
     return [expr {$is_macro ? "${part}_sram" : $part}]
@@ -224,35 +228,174 @@ proc arrival_group {name is_macro} {
   }
   return other
 }
+
+proc port_group {name} {
+  foreach {prefix group} {adc_ adc mrg_ mrg ahb_ ahb tap_ tap scan_ scan} {
+    if {[string match $prefix* $name]} {
+      return $group
+    }
+  }
+  return other
+}
+
+# Registers on port paths, by instance: the capture registers of each input
+# and the launch registers of each output, through combinational logic
+# only. Only data pins count at the capture end, so the reset inputs, which
+# reach asynchronous pins alone, and the constant inputs mark no register.
+proc port_registers {clock_pins macro_clocks} {
+  # the timer counts asynchronous pins among the data pins
+  set data_pins {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -edge_triggered -async_pins] {
+    dict unset data_pins [get_full_name $pin]
+  }
+  foreach clock_pin $macro_clocks {
+    foreach pin [get_pins -of_objects [$clock_pin instance]] {
+      if {[get_property $pin direction] eq "input" && ![dict exists $clock_pins [get_full_name $pin]]} {
+        dict set data_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+
+  set marks {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $sources $name]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      if {[dict exists $data_pins [get_full_name $pin]]} {
+        dict set marks [get_full_name [$pin instance]] [port_group $name]:in 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      if {[dict exists $clock_pins [get_full_name $pin]]} {
+        dict set marks [get_full_name [$pin instance]] [port_group $name]:out 1
+      }
+    }
+  }
+  return $marks
+}
+
 proc write_arrivals {file} {
-  set out [open $file w]
-  puts $out "# mode corner clock group pin arrival_ns"
-  set count 0
-  # the SRAMs' clock pins, which the timer does not count as registers
+  # triggering edge of each register's clock pin, by clock
+  set pins {}
+  set edges {}
+  set edge_times {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    lassign [$clock waveform] rise fall
+    dict set edge_times $clock_name ^ [sta::time_sta_ui $rise]
+    dict set edge_times $clock_name v [sta::time_sta_ui $fall]
+    foreach {edge symbol} {rise ^ fall v} {
+      foreach pin [all_registers -edge_triggered -${edge}_clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        dict set pins $name $pin
+        dict lappend edges $name $clock_name $symbol
+      }
+    }
+  }
+  # the SRAMs' clock pins, which the timer does not count as registers:
+  # their edge is the one that their clock pin rises on
   set macro_clocks {}
   foreach name {A_CLK B_CLK} {
     set macro_clocks [concat $macro_clocks [get_pins -quiet -hierarchical */$name]]
   }
-  foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_clocks] {
+  foreach pin $macro_clocks {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set marks [port_registers $pins $macro_clocks]
+
+  set out [open $file w]
+  puts $out "# mode corner clock group pin arrival_ns edge ports"
+  set count 0
+  set falling 0
+  set on_ports 0
+  set unclocked 0
+  dict for {name pin} $pins {
     set instance [$pin instance]
     set cell [get_property $instance ref_name]
     if {[string match *lgcp* $cell]} {
       continue
     }
-    set group [arrival_group [get_full_name $instance] [string match RM_IHPSG13_* $cell]]
+    set is_macro [string match RM_IHPSG13_* $cell]
+    set group [arrival_group [get_full_name $instance] $is_macro]
+    set ports -
+    if {[dict exists $marks [get_full_name $instance]]} {
+      set ports [join [lsort [dict keys [dict get $marks [get_full_name $instance]]]] ,]
+    }
+
     # the report goes to the report channel, which only a redirect catches
     sta::redirect_string_begin
     report_arrival -digits 4 $pin
     set text [sta::redirect_string_end]
-    foreach {-> clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
-      puts $out [format "%s %s %s %s %s %.4f" $::mode $::corner $clock $group [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    set found {}
+    foreach {-> clock symbol rise_early rise_late fall_early fall_late} [regexp -all -inline \
+        {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+      dict set found $clock $symbol [list $rise_early $rise_late $fall_early $fall_late]
+    }
+    set wanted {}
+    if {$is_macro} {
+      dict for {clock by_edge} $found {
+        dict for {symbol values} $by_edge {
+          if {[string is double -strict [lindex $values 0]]} {
+            lappend wanted $clock $symbol
+          }
+        }
+      }
+    } else {
+      set wanted [dict get $edges $name]
+    }
+
+    # a clock that the register list names may still not reach the pin
+    set written 0
+    foreach {clock symbol} $wanted {
+      if {![dict exists $found $clock $symbol]} {
+        continue
+      }
+      # the pin's rise, unless only its fall is timed (a falling-edge cell)
+      lassign [dict get $found $clock $symbol] early late fall_early fall_late
+      if {![string is double -strict $early]} {
+        set early $fall_early
+        set late $fall_late
+      }
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      set arrival [expr {($early + $late) / 2.0 - [dict get $edge_times $clock $symbol]}]
+      set edge [expr {$symbol eq "^" ? "rise" : "fall"}]
+      puts $out [format "%s %s %s %s %s %.4f %s %s" $::mode $::corner $clock $group $name $arrival $edge $ports]
       incr count
+      incr written
+      if {$edge eq "fall"} {
+        incr falling
+      }
+      if {$ports ne "-"} {
+        incr on_ports
+      }
+    }
+    if {!$written} {
+      incr unclocked
     }
   }
   close $out
-  puts "clock arrivals: $count pins and clocks in $file"
+  puts "clock arrivals: $count pins and clocks in $file ($falling on a falling edge, $on_ports on port paths, $unclocked pins without a clock)"
   if {$count == 0} {
     give_up "no clock arrival found"
+  }
+  if {$on_ports == 0} {
+    give_up "no register on a port path"
   }
 }
 if {[setting FLAT_ARRIVALS ""] ne ""} {
