@@ -68,9 +68,9 @@ registers, and the die height follows from the 7 mm2 ceiling: 1,780.38 um
 (471 rows, 6.986 mm2), which leaves the north strip 309.96 um. The north
 strip holds the RLS engine, its seed table and trace (both R0 against the
 north edge, pins facing the logic, centred at a quarter and three quarters
-of the die width, see runs/013), the bridge, config master, MBIST
-controllers and TAP. The floorplan stage reports 87% utilization with the
-partitions counted whole.
+of the die width, see runs/013), the bridge, config master and its answer
+registers, MBIST controllers and TAP. The floorplan stage reports 87%
+utilization with the partitions counted whole.
 
 The outline is 2.20:1, against about 2.5:1 asked. The partitions' row fixes
 the width near 3.9 mm, and at 2.5:1 and that width the north strip would be
@@ -95,6 +95,15 @@ on that partition's pins. They fill the block column by column in pin
 order, so the south pins, the registers and the partition's data pins on its
 west edge all run in the same order. build/dgm_top/io_registers.txt lists
 each pin's register and place.
+
+Each partition's cfg_ack and cfg_rdata are registered again at the top, in
+gen_cfg_answer[p].u_cfg_answer (33 registers), ahead of the config master's
+read multiplexer. In runs/021 a partition's cfg_rdata reached its pin 2.9 ns
+after the clock at the slow corner and then crossed the north strip, and the
+five worst paths from the partitions into the top all ended in that
+multiplexer (+0.127 to +0.543 ns). Each group must therefore be placed
+in the north strip beside its partition's cfg pins, so that the long wire
+starts at a top register and has a whole cycle.
 
 Beside the partitions, and one row beyond them, rows stand only where cells
 must: in the central channel, for the sample clock and reset trunks, and in
@@ -232,6 +241,16 @@ it:
   until the offset is under 0.05 ns. The count follows the layout (five or
   six on the trial layouts of runs/021). The clocks check's port skew of
   clk_sample fell from 0.697 ns (runs/020) to 0.062 ns.
+- The ADC inputs' capture registers and the merged outputs' launch
+  registers want opposite offsets for hold against their min-0 budgets: a
+  capture clock ahead of the mean, a launch clock after it. The tree behind
+  the south mux is built with the input registers 0.3 ns early and the
+  output registers 0.3 ns late (latency asks, taken off once it is built),
+  and the delay buffers above centre the two groups' means on the clock's
+  mean. On the trial layouts the inputs stood at -0.23 ns and the outputs
+  at +0.31 ns at the slow corner, within the 0.5 ns that the clocks check
+  allows a port register (runs/022). The setup budgets (2.7 ns in, 3.0 ns
+  out) leave over 2 ns on these paths.
 - On tck, the stage then balances the groups behind the muxes and the TAP's
   registers in up to five rounds of latency asks (see Scan).
 - The SRAMs stand 0.5 ns early on purpose (their read data has the whole
@@ -368,10 +387,16 @@ fabric clock mux and the TAP directly. The clock-tree stage builds the trees
 behind the muxes first and then the tree from the tck pin, and in up to five
 rounds measures each group's mean tck arrival and asks the tree for the
 offset, until every group lies within 0.1 ns of the others. The TAP's TDO
-register, on the falling edge behind a clock inverter, is left out of its
-group and stands about 1.2 ns ahead of tck's mean at the slow corner
-(runs/021). The stage prints
-the spread of tck arrival over every register at both corners.
+register, on the falling edge behind a clock inverter, hangs on a leaf of
+the tree near the tck pin, outside the groups, and stood about 1.2 ns ahead
+of tck's mean at the slow corner (runs/021). After the rounds the stage puts
+sg13g2_buf_2 cells between that leaf and the inverter, beside it, counted
+as for the I/O registers' delay buffers: it measures the register's falling
+edge arrival less half the period against tck's mean, adds buffers for the
+offset, and counts again from the delay that these gave (about 0.115 ns
+each), until the offset is under 0.1 ns. Eight did on the trial layouts of
+runs/022. The stage prints the spread of tck arrival over every register at
+both corners.
 
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so that it feeds nothing but that stage. No chain end, cut or lockup

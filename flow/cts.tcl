@@ -138,6 +138,13 @@ proc clock_groups {clock} {
     set all [concat $all [lmap member $members {lindex $member 1}]]
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set ::clock_mean $mean
+  set ::pin_arrivals [dict create]
+  dict for {name members} $groups {
+    foreach member $members {
+      dict set ::pin_arrivals [get_full_name [lindex $member 0]] [lindex $member 1]
+    }
+  }
   set result [dict create]
   dict for {name members} $groups {
     set arrivals [lmap member $members {lindex $member 1}]
@@ -145,6 +152,57 @@ proc clock_groups {clock} {
       [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]]
   }
   return $result
+}
+
+# mean offset from the clock's mean of some of the pins that the last
+# clock_groups measured
+proc pins_offset {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $::pin_arrivals $name]} {
+      error "no arrival measured at $name"
+    }
+    lappend arrivals [dict get $::pin_arrivals $name]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::clock_mean}]
+}
+
+# a chain of buffers into an input pin, or out of it again
+proc add_delay_buffers {input master prefix location count added_name} {
+  upvar $added_name added
+  for {set k 0} {$k < $count} {incr k} {
+    set index [llength $added]
+    set buffer [odb::dbInst_create $::block $master ${prefix}_$index]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set net [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $::block ${prefix}_net_$index]
+    [$buffer findITerm X] connect $out
+    $input connect $out
+    lappend added $buffer
+  }
+  for {set k 0} {$k < -$count && [llength $added]} {incr k} {
+    set buffer [lindex $added end]
+    set added [lrange $added 0 end-1]
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    $input connect $in_net
+  }
+}
+
+proc check_delay_buffers {added location what} {
+  foreach buffer $added {
+    set far [um [expr {abs([lindex [$buffer getLocation] 0] - [lindex $location 0]) + abs([lindex [$buffer getLocation] 1] - [lindex $location 1])}]]
+    if {$far > 100.0} {
+      error "[$buffer getName] placed $far um from its place beside $what"
+    }
+  }
 }
 
 # Delay buffers at a clock mux's input A0, placed beside the mux, until the
@@ -163,7 +221,15 @@ proc align_io_clock {clock} {
     if {![dict exists $groups [$mux getName]]} {
       error "align_io_clock: no register of $clock behind [$mux getName]"
     }
-    set offset [expr {[lindex [dict get $groups [$mux getName]] 1] - $io_align_target}]
+    if {[llength $::io_split_pins]} {
+      # the inputs' and outputs' means sit either side of the target
+      set input_offset [pins_offset [dict get $::io_split_pins in]]
+      set output_offset [pins_offset [dict get $::io_split_pins out]]
+      puts [format "%s round %d: i/o inputs %+.3f ns, outputs %+.3f ns from the mean" $clock $round $input_offset $output_offset]
+      set offset [expr {($input_offset + $output_offset) / 2 - $io_align_target}]
+    } else {
+      set offset [expr {[lindex [dict get $groups [$mux getName]] 1] - $io_align_target}]
+    }
     if {$first eq ""} {
       set first $offset
     } elseif {[llength $added]} {
@@ -175,51 +241,106 @@ proc align_io_clock {clock} {
       break
     }
     set count [expr {int(round(-$offset / $step))}]
-    if {$count > 0} {
-      # beside the i/o registers' own delay chain, where placement found
-      # room: rows next to the mux are kept clear for the port buffers
-      set anchor [$block findInst clk_io_delay_0]
-      set location [[expr {$anchor ne "NULL" ? $anchor : $mux}] getLocation]
-      for {set k 0} {$k < $count} {incr k} {
-        set index [llength $added]
-        set buffer [odb::dbInst_create $block $master clk_io_delay_f$index]
-        $buffer setLocation [lindex $location 0] [lindex $location 1]
-        $buffer setPlacementStatus PLACED
-        set net [$input getNet]
-        $input disconnect
-        [$buffer findITerm A] connect $net
-        set out [odb::dbNet_create $block clk_io_delay_f_net_$index]
-        [$buffer findITerm X] connect $out
-        $input connect $out
-        lappend added $buffer
-      }
-    } elseif {$count < 0} {
-      # take buffers out again, from the mux's side
-      for {set k 0} {$k < -$count && [llength $added]} {incr k} {
-        set buffer [lindex $added end]
-        set added [lrange $added 0 end-1]
-        set in_net [[$buffer findITerm A] getNet]
-        set out_net [[$buffer findITerm X] getNet]
-        $input disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out_net
-        $input connect $in_net
-      }
-    } else {
+    if {$count == 0} {
       break
     }
+    # beside the i/o registers' own delay chain, where placement found
+    # room: rows next to the mux are kept clear for the port buffers
+    set anchor [$block findInst clk_io_delay_0]
+    set location [[expr {$anchor ne "NULL" ? $anchor : $mux}] getLocation]
+    add_delay_buffers $input $master clk_io_delay_f $location $count added
     detailed_placement
-    foreach buffer $added {
-      set far [expr {[um [expr {abs([lindex [$buffer getLocation] 0] - [lindex $location 0]) + abs([lindex [$buffer getLocation] 1] - [lindex $location 1])}]]}]
-      if {$far > 100.0} {
-        error "align_io_clock: [$buffer getName] placed $far um from its place beside the chain"
-      }
-    }
+    check_delay_buffers $added $location "the i/o chain"
   }
   foreach buffer $added {
     set_dont_touch [list [[$buffer findITerm X] getNet] [$buffer getName]]
   }
   puts "$clock: [llength $added] delay buffers at the input of [$mux getName]"
+}
+
+# Inverted clocks of a test clock's falling-edge registers (the TAP's TDO
+# register) hang on a leaf of its tree near the root, outside the groups
+# that the rounds balance. Buffers ahead of the inverter, beside it, delay
+# such a register to the clock's mean: counted from the offset measured
+# here, each round's count from the delay that the buffers added so far
+# gave.
+proc align_inverted_registers {clock} {
+  global block inverted_align_cell inverted_align_step inverted_align_rounds inverted_align_tolerance
+  set master [[ord::get_db] findMaster $inverted_align_cell]
+  # the waveform is in seconds, arrivals in ns
+  set fall_time [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
+  set number 0
+  foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      error "align_inverted_registers: [get_full_name $pin] is not clocked through an inverter"
+    }
+    set inverter [$driver getInst]
+    set input [$inverter findITerm A]
+    set location [$inverter getLocation]
+    set added {}
+    set step $inverted_align_step
+    set first ""
+    for {set round 0} {$round <= $inverted_align_rounds} {incr round} {
+      clock_groups $clock
+      with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+      if {![regexp "\\($clock v\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
+        error "align_inverted_registers: no falling $clock arrival at [get_full_name $pin]"
+      }
+      set offset [expr {($early + $late) / 2 - $fall_time - $::clock_mean}]
+      if {$first eq ""} {
+        set first $offset
+      } elseif {[llength $added]} {
+        set step [expr {($offset - $first) / [llength $added]}]
+      }
+      puts [format "%s round %d: %s %+.3f ns from the mean, %d buffers ahead of %s, %.3f ns each" \
+        $clock $round [get_full_name $pin] $offset [llength $added] [$inverter getName] $step]
+      if {abs($offset) <= $inverted_align_tolerance || $round == $inverted_align_rounds || $step <= 0} {
+        break
+      }
+      set count [expr {int(round(-$offset / $step))}]
+      if {$count == 0} {
+        break
+      }
+      add_delay_buffers $input $master clk_inverted_delay_${number} $location $count added
+      detailed_placement
+      check_delay_buffers $added $location [$inverter getName]
+    }
+    foreach buffer $added {
+      set_dont_touch [list [[$buffer findITerm X] getNet] [$buffer getName]]
+    }
+    incr number
+  }
+}
+
+# The i/o registers' capture of the ADC inputs and launch of the merged
+# outputs want opposite clock offsets for hold against their min-0 budgets:
+# the tree builds the inputs early and the outputs late by io_split_offset,
+# and the alignment below centres the two on the mean.
+set io_split_pins {}
+if {[info exists io_split_offset]} {
+  set io_split_pins [dict create in {} out {}]
+  set file [open $build/io_registers.txt]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign $line port name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no i/o register $name of $port"
+    }
+    if {[string match adc_* $port]} {
+      dict lappend io_split_pins in [sta::db_to_sta_pin [$inst findITerm CLK]]
+    } elseif {[string match mrg_* $port]} {
+      dict lappend io_split_pins out [sta::db_to_sta_pin [$inst findITerm CLK]]
+    }
+  }
+  close $file
+  if {![llength [dict get $io_split_pins in]] || ![llength [dict get $io_split_pins out]]} {
+    error "no input or no output register in $build/io_registers.txt"
+  }
+  puts "i/o registers: [llength [dict get $io_split_pins in]] inputs, [llength [dict get $io_split_pins out]] outputs, $io_split_offset ns apart from the mean"
 }
 
 # clock trees, leaves within the kit's fanout limit
@@ -231,7 +352,14 @@ if {$muxed} {
   # together, it reached the muxes as early as the TAP's registers, about
   # 2.3 ns ahead of the registers behind them.
   puts "clock trees on: $tree_nets, then $port_nets"
+  if {[llength $io_split_pins]} {
+    set_clock_latency -$io_split_offset [dict get $io_split_pins in]
+    set_clock_latency $io_split_offset [dict get $io_split_pins out]
+  }
   clock_tree_synthesis {*}$tree_options -clk_nets $tree_nets
+  if {[llength $io_split_pins]} {
+    unset_clock_latency [concat [dict get $io_split_pins in] [dict get $io_split_pins out]]
+  }
   if {[llength $port_nets]} {
     clock_tree_synthesis {*}$tree_options -clk_nets $port_nets
   }
@@ -278,6 +406,9 @@ if {$muxed} {
         unset_clock_latency -clock $clock [lindex $ask 0]
       }
     }
+    if {[info exists inverted_align_cell]} {
+      align_inverted_registers $clock
+    }
   }
 } else {
   puts "clock trees on: $port_nets"
@@ -296,7 +427,13 @@ source $flow_dir/clock_checks.tcl
 set step_time [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_dont_use]} {
+  set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_dont_use]} {
+  unset_dont_use $hold_dont_use
+}
 detailed_placement
 check_placement
 global_connect

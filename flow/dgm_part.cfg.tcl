@@ -71,6 +71,9 @@ set sram_clock_lead 0.5
 # wires about a tenth heavier than the flow's.
 set setup_margin 0.0
 set hold_margin 0.1
+# hold repair chooses freely among the delay cells
+set hold_dont_use {}
+set route_hold_repair 1
 set slew_margin 20
 set cap_margin 20
 

@@ -119,6 +119,12 @@ set io_align_step 0.1
 set io_align_target 0.0
 set io_align_rounds 3
 set io_align_tolerance 0.05
+# The ADC inputs' capture and the merged outputs' launch each needed about
+# 0.15 ns of delay cells at the fast corner against their min-0 budgets
+# (runs/021); the inputs stand early and the outputs late by this much at
+# the slow corner, about 0.13 ns at the fast one. 0.3 ns keeps the furthest
+# i/o register within two thirds of the 0.5 ns that the clocks check allows.
+set io_split_offset 0.3
 
 # clock tree
 set cts_cluster_size 8
@@ -130,6 +136,12 @@ set sram_clock_lead 0.5
 # and five 0.18 ns (runs/021), which the hold repair then pays for less.
 set test_clock_rounds 5
 set test_clock_tolerance 0.1
+# the TAP's TDO register on tck's falling edge, behind an inverter: buffers
+# ahead of the inverter bring it to tck's mean
+set inverted_align_cell sg13g2_buf_2
+set inverted_align_step 0.15
+set inverted_align_rounds 3
+set inverted_align_tolerance 0.1
 
 # timing repair
 # repair keeps setup slack in hand for the long wires of the strips, which
@@ -146,6 +158,17 @@ set repair_effort high
 # 0.05 ns on extracted wires: with 0.1 ns the top's hold buffers came to
 # 2.10% of its cell area, with 0.05 ns to 1.98% (runs/021).
 set hold_margin 0.05
+# Hold repair chooses freely among buffers and delay cells. Held to the
+# delay cell with the most delay for its area (dlygate4sd3, about 0.3 ns at
+# the fast corner for 16.3 um2) the hold cells took 2.314% of the cell area,
+# with dlygate4sd1 and 4sd2 barred 2.519%, and free 2.232% (runs/022).
+set hold_dont_use {}
+# Hold on global routes reads worse than on the routed, extracted wires: the
+# repair there put in about 940 cells, and 990 of the top's 1,329 hold and
+# delay cells served endpoints that meet hold without them with sign-off's
+# parasitics (runs/022, hold table). The ECO stage repairs hold on the
+# extracted wires instead.
+set route_hold_repair 0
 set slew_margin 20
 set cap_margin 20
 

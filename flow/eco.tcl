@@ -83,8 +83,14 @@ if {$misses == 0} {
   if {[info commands routed_repair] eq ""} {
     error "eco: no routed_repair command; the layout tool's hook is missing"
   }
+  if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+  }
   routed_repair [expr {max($setup_margin, $setup_floor)}] $eco_hold_margin \
     [list -ext_model_file $rc_rules] $route_args $design_args
+  if {[llength $hold_dont_use]} {
+    unset_dont_use $hold_dont_use
+  }
   detailed_route {*}$route_args -output_drc $build/reports/7_eco_drc.rpt
   extract_parasitics -ext_model_file $rc_rules -for_timing
   repair_limits

@@ -145,7 +145,15 @@ stage_report 6_route_global
 set step_time [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$route_hold_repair} {
+  if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $hold_dont_use]} {
+    unset_dont_use $hold_dont_use
+  }
+}
 detailed_placement
 check_placement
 global_connect
@@ -166,7 +174,7 @@ stage_report 6_route_repaired
 set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
   [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
-if {$setup_worst < $route_slack_floor || $hold_worst < $route_slack_floor} {
+if {$setup_worst < $route_slack_floor || ($route_hold_repair && $hold_worst < $route_slack_floor)} {
   error [format "timing on global routes too far from closure (setup %.3f ns, hold %.3f ns): no detailed route" \
     $setup_worst $hold_worst]
 }
