@@ -38,7 +38,7 @@ FLOW_SHARED_dgm_top = $(FLOW_SHARED)
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
         views-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top \
-        handoff handoff-part handoff-top cut-table pictures ci-route ci ci-checks ci-front ci-front-dgm_part ci-front-dgm_top \
+        handoff handoff-part handoff-top cut-table pictures drawings ci-route ci ci-checks ci-front ci-front-dgm_part ci-front-dgm_top \
         ci-flow ci-early ci-layout ci-floorplan signoff signoff-steps $(foreach name,$(STEP_NAMES),step-$(name)) clean FORCE
 .DELETE_ON_ERROR:
 
@@ -251,13 +251,20 @@ cut-table: $(BUILD)/dgm_top/reports/cut_table.txt
 $(BUILD)/dgm_top/reports/cut_table.txt: $(BUILD)/dgm_top/4_place.odb scripts/cut_table.tcl
 	$(call run_layout,dgm_top,scripts/cut_table.tcl,$<,$@,$(SDC_dgm_top),$(BUILD)/dgm_top/logs/cut_table.log)
 
-# pictures of the layouts for the documents, from the latest DEF of each level
-pictures: doc/images/dgm_part.png doc/images/dgm_top.png
+# pictures of the layouts, drawn into the build folder from the latest DEF
+# of each level; make pictures copies them beside the documents
+PICTURES := $(BUILD)/pictures
+drawings: $(PICTURES)/dgm_part.png $(PICTURES)/dgm_top.png
 
-doc/images/dgm_part.png: $(BUILD)/dgm_part/final.gds scripts/layout_picture.tcl
+pictures: drawings
+	cp $(PICTURES)/dgm_part.png $(PICTURES)/dgm_top.png doc/images/
+
+$(PICTURES)/dgm_part.png: $(BUILD)/dgm_part/final.gds scripts/layout_picture.tcl
+	@mkdir -p $(PICTURES)
 	$(call run_picture,$(BUILD)/dgm_part/final.def,,$@,$(BUILD)/dgm_part/logs/picture.log)
 
-doc/images/dgm_top.png: scripts/layout_picture.tcl FORCE
+$(PICTURES)/dgm_top.png: scripts/layout_picture.tcl FORCE
+	@mkdir -p $(PICTURES)
 	$(call run_picture,$(firstword $(wildcard $(BUILD)/dgm_top/final.def $(BUILD)/dgm_top/4_place.def)),$(VIEWS)/dgm_part.lef,$@,$(BUILD)/dgm_top/logs/picture.log)
 
 # continuous integration: front-end checks, the flow at full size through
@@ -377,10 +384,11 @@ step-flat-timing: step-flow-top
 step-clock-table: step-flat-timing
 	$(call step,clock-table,python3 scripts/clock_table.py $(BUILD)/flat_timing \
 	  --title "clock arrivals of the final layout: flat timing with the flow extraction" \
-	  --out $(BUILD)/flat_timing/clock_table.txt)
+	  --out $(BUILD)/flat_timing/clock_table.txt \
+	  --ports-out $(BUILD)/flat_timing/port_registers.txt)
 
 step-handoff: step-flow-top
-	$(call step,handoff,$(MAKE) handoff pictures)
+	$(call step,handoff,$(MAKE) handoff drawings)
 
 signoff-steps: $(foreach name,$(STEP_NAMES),step-$(name))
 
@@ -399,4 +407,4 @@ signoff:
 	echo "make signoff: every level and check passed"
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/steps $(BUILD)/flat_timing
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/steps $(BUILD)/flat_timing $(PICTURES)
