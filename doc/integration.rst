@@ -82,6 +82,16 @@ clk_fabric     0.836 ns   0.528 ns   0.352 ns
 tck, scan      3.449 ns   2.267 ns   1.601 ns
 ============== ========== ========== ==========
 
+Flat timing (scripts/flat_timing.tcl), which times the top with the
+partitions' netlists and both levels' SPEF joined at the partition pins,
+counts the port budgets from the same reference. For each clock, mode and
+corner it takes the top-level register nearest the mean arrival of the
+top's own rising-edge registers, leaving out the partitions' registers, the
+SRAMs and the clock gates, and its log gives that register with the top's
+mean and the mean over both levels. The partitions' registers would pull
+the mean up to 0.07 ns earlier (clk_sample at slow), and the ports would
+then be timed against a reference that the hand-off does not publish.
+
 The top's clock trees were built to the partition's insertion delay that
 its timing views give (minimum and maximum clock tree path at the clock
 pin, at the smallest input slew): 0.78 and 1.46 ns at slow, 0.50 and 0.94

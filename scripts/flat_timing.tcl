@@ -83,9 +83,9 @@ proc join_spef {corner} {
 set joined [expr {$top_spef ne "none" && $part_spef ne "none"}]
 
 # One session for each mode at each corner, as the sign-off times them: the
-# SDC's port budgets count from the mean clock arrival at the registers,
-# which its helper measures while the SDC is read, so the corner's
-# libraries and parasitics and the propagated clocks must be in first.
+# SDC's port budgets count from the top's mean clock arrival, which is
+# measured while the SDC is read, so the corner's libraries and parasitics
+# and the propagated clocks must be in first.
 set corners [setting FLAT_CORNERS $corners]
 if {[llength $modes] > 1 || [llength $corners] > 1} {
   # four sessions at a time, each with its own log
@@ -108,6 +108,7 @@ if {[llength $modes] > 1 || [llength $corners] > 1} {
     }
   }
   set rows {}
+  set references {}
   for {set first 0} {$first < [llength $jobs]} {incr first 4} {
     set running {}
     foreach job [lrange $jobs $first [expr {$first + 3}]] {
@@ -125,6 +126,9 @@ if {[llength $modes] > 1 || [llength $corners] > 1} {
         if {[string match "flat timing row: *" $line]} {
           set row [string range $line 17 end]
         }
+        if {[string match "flat timing reference: *" $line]} {
+          lappend references [string range $line 23 end]
+        }
       }
       close $file
       if {$row eq ""} {
@@ -139,6 +143,10 @@ if {[llength $modes] > 1 || [llength $corners] > 1} {
   puts [format "%-14s %-6s %10s %10s" mode corner setup_ns hold_ns]
   foreach row $rows {
     puts $row
+  }
+  puts "port budgets counted from"
+  foreach reference $references {
+    puts $reference
   }
   puts "flat timing: [expr {$failed ? "FAIL" : "PASS"}] ([llength $modes] modes at [join $corners " and "], reports in $reports)"
   exit $failed
@@ -201,7 +209,71 @@ if {$clocks eq "propagated"} {
   catch {rename ::create_clock {}}
   interp alias {} ::create_clock {} ::sta::create_clock
 }
+
+# The port budgets count from the top's own mean clock arrival, because the
+# hand-off publishes that mean and the top's sign-off, which sees the
+# partitions as blocks, counts from it. Flat, the helper's at_mean_arrival
+# would also average the partitions' registers, so it is replaced as soon
+# as the SDC has sourced it.
+proc at_top_mean_arrival {clock} {
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  set top {}
+  set flat {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set instance [$pin instance]
+    if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
+      continue
+    }
+    set gates_clock 0
+    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gates_clock 1
+      }
+    }
+    if {$gates_clock} {
+      continue
+    }
+
+    # midway between early and late, as the helper takes it
+    sta::redirect_string_begin
+    report_arrival -digits 6 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2.0 - $rise}]
+    lappend flat $arrival
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] ni $::partitions} {
+      lappend top [list $name $arrival $pin]
+    }
+  }
+  if {![llength $top]} {
+    give_up "no top-level register on the rising edge of $clock"
+  }
+
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $top {lindex $entry 1}]] / [llength $top]}]
+  set flat_mean [expr {[tcl::mathop::+ {*}$flat] / [llength $flat]}]
+  set ranked [lmap entry $top {list [expr {abs([lindex $entry 1] - $top_mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name arrival pin
+  puts [format "flat timing reference: %-14s %-6s %-10s %s at %.3f ns, top mean %.3f ns (%d registers), flat mean %.3f ns (%d registers)" \
+      $::mode $::corner $clock $name $arrival $top_mean [llength $top] $flat_mean [llength $flat]]
+  return [list -clock $clock -reference_pin $pin]
+}
+rename ::source ::tcl_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::tcl_source {*}$args]]
+  if {[info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} ::at_top_mean_arrival
+  }
+  return $result
+}
 read_sdc constraints/dgm_top_$mode.sdc
+if {[info procs ::at_mean_arrival] ne "" || [interp alias {} ::at_mean_arrival] eq ""} {
+  give_up "the SDC's at_mean_arrival was not replaced"
+}
 
 # Clock arrival by group, when FLAT_ARRIVALS is set: for every register and
 # macro clock pin, the mean of its early and late arrival of each clock at
