@@ -134,6 +134,11 @@ if {$dgm_mode in {func mbist}} {
   set_max_delay 6.666 -to [get_ports scan_out*]
   # functional modes: scan_out has no hold relation to any clock
   set_false_path -hold -to [get_ports scan_out*]
+  # functional modes: a partition's scan inputs end only at its scan flops'
+  # SCD pins (scripts/scan_link_check.tcl), whose setup arcs carry no
+  # condition on SCE, so the timer times them with scan_en held at 0, where
+  # the flops take D; the links are timed on tck in the scan modes
+  set_false_path -setup -through [get_pins u_part*/scan_in*]
 }
 if {$dgm_mode eq "flow"} {
   set_input_delay {*}$test -max 16.000 [get_ports scan_en]
