@@ -335,7 +335,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_CORES := 6
 SIGNOFF_ARGS ?=
 STEPS := $(BUILD)/steps
-STEP_NAMES := flow-part signoff-part flow-top signoff-top drop-sum hold-area scan-shift bist xcheck flat-timing clock-table handoff
+STEP_NAMES := flow-part signoff-part flow-top signoff-top drop-sum hold-area scan-shift bist xcheck flat-timing clock-table scan-link handoff
 PART_RESULTS := $(BUILD)/dgm_part/final.gds $(VIEW_FILES)
 
 # $(call step,name,command): runs the command, keeps its outcome
@@ -386,6 +386,10 @@ step-clock-table: step-flat-timing
 	  --title "clock arrivals of the final layout: flat timing with the flow extraction" \
 	  --out $(BUILD)/flat_timing/clock_table.txt \
 	  --ports-out $(BUILD)/flat_timing/port_registers.txt)
+
+# the proof behind the functional false path into the partitions' scan inputs
+step-scan-link: step-flow-part
+	$(call step,scan-link,SCAN_LINK_NETLIST=$(BUILD)/dgm_part/final.v sta -no_splash -exit scripts/scan_link_check.tcl)
 
 step-handoff: step-flow-top
 	$(call step,handoff,$(MAKE) handoff drawings)

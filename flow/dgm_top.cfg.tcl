@@ -187,7 +187,10 @@ set antenna_ratio_margin 10
 # routed top at +0.21 ns here read -0.30 ns there, on u_part0's cfg_rdata
 # into the config master, and -0.08 ns with 0.35 ns kept in hand by the ECO
 # stage (runs/018).
-set eco_hold_margin 0.05
+# Sign-off's fast corner read the worst hold 0.030 to 0.059 ns below the
+# ECO stage's on the same layouts (runs/021, runs/022), so the ECO keeps
+# 0.06 ns in hand.
+set eco_hold_margin 0.06
 set eco_setup_margin 0.5
 
 # fill
