@@ -68,9 +68,9 @@ registers, and the die height follows from the 7 mm2 ceiling: 1,780.38 um
 (471 rows, 6.986 mm2), which leaves the north strip 309.96 um. The north
 strip holds the RLS engine, its seed table and trace (both R0 against the
 north edge, pins facing the logic, centred at a quarter and three quarters
-of the die width, see runs/013), the bridge, config master and its answer
-registers, MBIST controllers and TAP. The floorplan stage reports 87%
-utilization with the partitions counted whole.
+of the die width, see runs/013), the bridge, config master, MBIST
+controllers and TAP. The floorplan stage reports 87% utilization with the
+partitions counted whole.
 
 The outline is 2.20:1, against about 2.5:1 asked. The partitions' row fixes
 the width near 3.9 mm, and at 2.5:1 and that width the north strip would be
@@ -95,15 +95,6 @@ on that partition's pins. They fill the block column by column in pin
 order, so the south pins, the registers and the partition's data pins on its
 west edge all run in the same order. build/dgm_top/io_registers.txt lists
 each pin's register and place.
-
-Each partition's cfg_ack and cfg_rdata are registered again at the top, in
-gen_cfg_answer[p].u_cfg_answer (33 registers), ahead of the config master's
-read multiplexer. In runs/021 a partition's cfg_rdata reached its pin 2.9 ns
-after the clock at the slow corner and then crossed the north strip, and the
-five worst paths from the partitions into the top all ended in that
-multiplexer (+0.127 to +0.543 ns). Each group must therefore be placed
-in the north strip beside its partition's cfg pins, so that the long wire
-starts at a top register and has a whole cycle.
 
 Beside the partitions, and one row beyond them, rows stand only where cells
 must: in the central channel, for the sample clock and reset trunks, and in
