@@ -70,16 +70,18 @@ scan\_*        not used                     16 ns each way, tck
 ============== ============================ ================================
 
 The mean clock arrival that the budgets count from, at the block's clock
-pins, from sign-off's clocks check of the runs/021 layout (trial 7, equal
-to the cell to that of the make signoff at 2268a0e); the i/o registers
-stand within 0.07 ns of it:
+pins, from sign-off's clocks check of the make signoff run of runs/022
+(5457aae). The ADC input registers are built 0.3 ns ahead of it and the
+merged output registers 0.3 ns after it at the slow corner (0.31 ns early
+and 0.23 ns late as built, 0.13 and 0.11 ns at fast):
 
 ============== ========== ========== ==========
 clock, mode    slow       typical    fast
 ============== ========== ========== ==========
-clk_sample     3.157 ns   2.038 ns   1.417 ns
-clk_fabric     0.836 ns   0.528 ns   0.352 ns
-tck, scan      3.449 ns   2.267 ns   1.601 ns
+clk_sample     3.192 ns   2.066 ns   1.440 ns
+clk_fabric     0.853 ns   0.539 ns   0.358 ns
+tck, func      3.120 ns   2.002 ns   1.376 ns
+tck, scan      3.257 ns   2.164 ns   1.545 ns
 ============== ========== ========== ==========
 
 Flat timing (scripts/flat_timing.tcl), which times the top with the
@@ -95,7 +97,8 @@ then be timed against a reference that the hand-off does not publish.
 The top's clock trees were built to the partition's insertion delay that
 its timing views give (minimum and maximum clock tree path at the clock
 pin, at the smallest input slew): 0.78 and 1.46 ns at slow, 0.50 and 0.94
-ns at typical, 0.34 and 0.64 ns at fast (make signoff at 2268a0e).
+ns at typical, 0.34 and 0.64 ns at fast (make signoff at 2268a0e; the
+views of 5457aae are the same files).
 
 Resets
 ------

@@ -230,3 +230,13 @@ last recorded sign-off run.
      - 0 (both)
      - 491,750 (dgm_part), 757,210 (dgm_top)
      - 2268a0e
+   * - 022 TDO clock, hold cells by cause, scan links, make signoff
+     - both
+     - make signoff: every level and own check passed; partition release SIGNOFF PASS; top release SIGNOFF PASS
+     - +0.800 (dgm_part), +0.145 (dgm_top)
+     - 0
+     - +0.059 (dgm_part), +0.006 (dgm_top)
+     - none short at 0.82
+     - 0 (both)
+     - 491,750 (dgm_part), 757,370 (dgm_top)
+     - 5457aae
