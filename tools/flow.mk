@@ -31,12 +31,12 @@ define run_layout
 	  || { tail -40 $(6); exit 1; }
 endef
 
-# $(call run_views,level,input database,sdc,corner,liberty,lef or empty,log)
+# $(call run_views,level,input database,sdc,corner,liberty,lef or empty,log,nominal spef)
 define run_views
 	@mkdir -p $(dir $(5)) $(dir $(7))
 	@echo "timing view of $(1) at the $(4) corner"
 	@DGM_LEVEL=$(1) DGM_IN=$(2) DGM_SDC=$(3) DGM_CORNER=$(4) DGM_OUT=$(5) DGM_LEF="$(6)" \
-	  DGM_BUILD=$(BUILD)/$(1) \
+	  DGM_BUILD=$(BUILD)/$(1) DGM_SPEF=$(8) \
 	  laypnr -threads $(FLOW_THREADS) -no_splash -exit flow/abstract.tcl > $(7) 2>&1 \
 	  || { tail -40 $(7); exit 1; }
 endef
