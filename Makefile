@@ -109,20 +109,36 @@ endef
 $(eval $(call level_rules,dgm_part,,,))
 $(eval $(call level_rules,dgm_top,$(VIEWS)/dgm_part_slow.lib,$(VIEW_FILES),$(BUILD)/dgm_part/final.gds))
 
+# nominal parasitics of a level, from the extractor that sign-off runs
+# $(call run_extract,def,spef,block lefs,log)
+define run_extract
+	@mkdir -p $(dir $(4))
+	@echo "nominal parasitics of $(2)"
+	@EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  scripts/extract_nominal.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+$(BUILD)/dgm_part/final_nominal.spef: $(BUILD)/dgm_part/final.def scripts/extract_nominal.tcl
+	$(call run_extract,$<,$@,,$(BUILD)/dgm_part/logs/extract_nominal.log)
+
+$(BUILD)/dgm_top/final_nominal.spef: $(BUILD)/dgm_top/final.def scripts/extract_nominal.tcl $(VIEWS)/dgm_part.lef
+	$(call run_extract,$<,$@,$(VIEWS)/dgm_part.lef,$(BUILD)/dgm_top/logs/extract_nominal.log)
+
 # partition views, each corner in a session of its own
-$(VIEWS)/views.hash: $(VIEW_SOURCE) FORCE
-	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_part.cfg.tcl $(FLOW_SHARED_dgm_part) constraints/dgm_part_views.sdc constraints/dgm_part_common.sdc $<,$(VIEW_CORNERS) $(TOOL_VERSIONS))
+VIEW_SPEF := $(BUILD)/dgm_part/final_nominal.spef
+$(VIEWS)/views.hash: $(VIEW_SOURCE) $(VIEW_SPEF) FORCE
+	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_part.cfg.tcl $(FLOW_SHARED_dgm_part) constraints/dgm_part_views.sdc scripts/view_merge.py $< $(VIEW_SPEF),$(VIEW_CORNERS) $(TOOL_VERSIONS))
 
 $(VIEWS)/dgm_part_slow.lib: $(VIEWS)/views.hash
-	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,slow,$@,$(VIEWS)/dgm_part.lef,$(BUILD)/dgm_part/logs/views_slow.log)
+	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,slow,$@,$(VIEWS)/dgm_part.lef,$(BUILD)/dgm_part/logs/views_slow.log,$(VIEW_SPEF))
 
 $(VIEWS)/dgm_part.lef: $(VIEWS)/dgm_part_slow.lib
 
 $(VIEWS)/dgm_part_typ.lib: $(VIEWS)/views.hash
-	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,typ,$@,,$(BUILD)/dgm_part/logs/views_typ.log)
+	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,typ,$@,,$(BUILD)/dgm_part/logs/views_typ.log,$(VIEW_SPEF))
 
 $(VIEWS)/dgm_part_fast.lib: $(VIEWS)/views.hash
-	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,fast,$@,,$(BUILD)/dgm_part/logs/views_fast.log)
+	$(call run_views,dgm_part,$(VIEW_SOURCE),constraints/dgm_part_views.sdc,fast,$@,,$(BUILD)/dgm_part/logs/views_fast.log,$(VIEW_SPEF))
 
 synth-part: $(BUILD)/dgm_part/1_synth.v
 synth-top: $(BUILD)/dgm_top/1_synth.v
@@ -142,11 +158,12 @@ final-top: $(BUILD)/dgm_top/final.gds
 
 # hand-off views of the top, from its final layout
 TOP_VIEWS := $(BUILD)/dgm_top/views
-$(TOP_VIEWS)/views.hash: $(BUILD)/dgm_top/final.odb FORCE
-	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_top.cfg.tcl $(FLOW_SHARED) $(SDC_FILES_dgm_top) constraints/dgm_top_func.sdc $< $(VIEW_FILES),$(VIEW_CORNERS) $(TOOL_VERSIONS))
+TOP_SPEF := $(BUILD)/dgm_top/final_nominal.spef
+$(TOP_VIEWS)/views.hash: $(BUILD)/dgm_top/final.odb $(TOP_SPEF) FORCE
+	$(call stamp,$(TOOL_FILES) flow/abstract.tcl flow/dgm_top.cfg.tcl $(FLOW_SHARED) $(SDC_FILES_dgm_top) constraints/dgm_top_func.sdc $< $(VIEW_FILES) $(TOP_SPEF),$(VIEW_CORNERS) $(TOOL_VERSIONS))
 
 $(TOP_VIEWS)/dgm_top_slow.lib: $(TOP_VIEWS)/views.hash
-	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,slow,$@,,$(BUILD)/dgm_top/logs/views_slow.log)
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,slow,$@,,$(BUILD)/dgm_top/logs/views_slow.log,$(TOP_SPEF))
 
 # the top's abstract keeps its supply taps open on their own layer
 $(TOP_VIEWS)/dgm_top.lef: $(BUILD)/dgm_top/final.odb scripts/handoff/top_abstract.tcl
@@ -154,10 +171,10 @@ $(TOP_VIEWS)/dgm_top.lef: $(BUILD)/dgm_top/final.odb scripts/handoff/top_abstrac
 	$(call run_layout,dgm_top,scripts/handoff/top_abstract.tcl,$<,$@,$(SDC_dgm_top),$(BUILD)/dgm_top/logs/abstract.log)
 
 $(TOP_VIEWS)/dgm_top_typ.lib: $(TOP_VIEWS)/views.hash
-	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,typ,$@,,$(BUILD)/dgm_top/logs/views_typ.log)
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,typ,$@,,$(BUILD)/dgm_top/logs/views_typ.log,$(TOP_SPEF))
 
 $(TOP_VIEWS)/dgm_top_fast.lib: $(TOP_VIEWS)/views.hash
-	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,fast,$@,,$(BUILD)/dgm_top/logs/views_fast.log)
+	$(call run_views,dgm_top,$(BUILD)/dgm_top/final.odb,constraints/dgm_top_func.sdc,fast,$@,,$(BUILD)/dgm_top/logs/views_fast.log,$(TOP_SPEF))
 
 # hand-off of each level: layout, netlists with and without supply pins,
 # SPEF, abstract and Liberty by corner, constraints by sign-off mode, chain

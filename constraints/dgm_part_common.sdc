@@ -1,5 +1,5 @@
 # read through one of dgm_part_<mode>.sdc, which sets dgm_mode to func,
-# scan_shift, scan_capture, mbist, flow or views
+# scan_shift, scan_capture, mbist or flow
 
 # the budget outside the partition is 60% of the period, rounded up
 if {$dgm_mode in {scan_shift scan_capture}} {
@@ -34,7 +34,7 @@ if {$dgm_mode eq "flow"} {
 }
 
 # mode selection
-if {$dgm_mode in {func mbist views}} {
+if {$dgm_mode in {func mbist}} {
   # functional mode: test clock gating and reset bypass off
   set_case_analysis 0 [get_ports test_mode]
   # functional mode: scan flops take their functional data
@@ -60,11 +60,8 @@ if {$dgm_mode eq "mbist"} {
 # drivers and loads
 # the top drives every pin from a register or a repeater no stronger than
 # a 4x buffer, and loads each output with its first repeater (4 fF) and
-# about 80 um of route; the views leave the driver out, since the top's
-# own wiring drives them there
-if {$dgm_mode ne "views"} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+# about 80 um of route
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # variation
@@ -108,7 +105,7 @@ if {$dgm_mode in {scan_shift scan_capture flow}} {
   set_output_delay {*}$scan -max 16.000 [get_ports scan_out*]
   set_output_delay {*}$scan -min 0.000 [get_ports scan_out*]
 }
-if {$dgm_mode in {func mbist views}} {
+if {$dgm_mode in {func mbist}} {
   # functional modes: the chains carry no data while scan_en is 0, so their
   # pins are bounded like asynchronous ones, by one period
   set_max_delay $period -from [get_ports scan_in*]

@@ -25,7 +25,11 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 set corners {slow fast}
 
 # libraries by corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Cells are read from the flow's platform, as the layout and sign-off read
+# them. The kit's newer cell Liberty gives each input a capacitance range,
+# which the timer takes as separate early and late loads.
+set platform [setting FLOW_HOME ""]/platforms/ihp-sg13g2
+set sram_dir [setting PDK_ROOT ""]/ihp-sg13g2/libs.ref/sg13g2_sram
 set cell_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
 set macros {
@@ -35,9 +39,9 @@ set macros {
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 foreach corner $corners {
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib]
+  set files [list $platform/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib]
   foreach macro $macros {
-    lappend files $kit/sg13g2_sram/lib/${macro}_[dict get $sram_suffix $corner].lib
+    lappend files $sram_dir/lib/${macro}_[dict get $sram_suffix $corner].lib
   }
   dict set liberty $corner $files
 }

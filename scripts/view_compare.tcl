@@ -38,7 +38,9 @@ proc corner_file {pattern corner} {
 }
 
 # libraries by corner
+# cells from the flow's platform, as the layout and sign-off read them
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
 set macros {
   RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -47,7 +49,7 @@ set macros {
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 foreach corner {slow fast} {
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $pvt $corner].lib]
+  set files [list $platform/lib/sg13g2_stdcell_[dict get $pvt $corner].lib]
   foreach macro $macros {
     lappend files $kit/sg13g2_sram/lib/${macro}_[dict get $sram_suffix $corner].lib
   }
