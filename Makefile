@@ -10,6 +10,12 @@ include tools/flow.mk
 # the mutation check in make ci (0 leaves it out while working)
 CI_MUTANTS ?= 1
 
+# the top's outline: empty for the signed-off row, column for the trial of
+# runs/023
+TOP_OUTLINE ?=
+export DGM_OUTLINE := $(TOP_OUTLINE)
+OUTLINE_dgm_top := $(TOP_OUTLINE)
+
 # design descriptions give the RTL file lists
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_dgm_part := $(call rtl_files,designs/dgm_part.json)
@@ -64,19 +70,19 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
 	$$(call run_synth,$(1),$$(RTL_$(1)),$$(SDC_$(1)),$$@,$(BUILD)/$(1)/reports,$(2))
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $(3) FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$< $(3),$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$< $(3),$(1) $$(OUTLINE_$(1)) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	$$(call run_layout,$(1),flow/floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/2_floorplan.log)
 
 $(BUILD)/$(1)/3_pdn.hash: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$<,$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$<,$(1) $$(OUTLINE_$(1)) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.hash
 	$$(call run_layout,$(1),flow/pdn.tcl,$(BUILD)/$(1)/2_floorplan.odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/3_pdn.log)
 
 $(BUILD)/$(1)/4_place.hash: $(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$(TOOL_FILES) flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$<,$(1) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(TOOL_FILES) flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_SHARED_$(1)) $$(SDC_FILES_$(1)) $$<,$(1) $$(OUTLINE_$(1)) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.hash
 	$$(call run_layout,$(1),flow/place.tcl,$(BUILD)/$(1)/3_pdn.odb,$$@,$$(SDC_$(1)),$(BUILD)/$(1)/logs/4_place.log)
@@ -404,9 +410,12 @@ step-clock-table: step-flat-timing
 	  --out $(BUILD)/flat_timing/clock_table.txt \
 	  --ports-out $(BUILD)/flat_timing/port_registers.txt)
 
-# the proof behind the functional false path into the partitions' scan inputs
-step-scan-link: step-flow-part
-	$(call step,scan-link,SCAN_LINK_NETLIST=$(BUILD)/dgm_part/final.v sta -no_splash -exit scripts/scan_link_check.tcl)
+# the proof behind the functional false paths into the partitions' scan
+# inputs and from u_part1's scan outputs into the column's chain segments
+step-scan-link: step-flow-part step-flow-top
+	$(call step,scan-link,SCAN_LINK_NETLIST=$(BUILD)/dgm_part/final.v sta -no_splash -exit scripts/scan_link_check.tcl \
+	  && SCAN_LINK_NETLIST=$(BUILD)/dgm_top/final.v SCAN_LINK_TOP=dgm_top SCAN_LINK_BLOCKS=$(VIEWS)/dgm_part_slow.lib \
+	  SCAN_LINK_FROM='u_part1/scan_out*' sta -no_splash -exit scripts/scan_link_check.tcl)
 
 step-handoff: step-flow-top
 	$(call step,handoff,$(MAKE) handoff drawings)

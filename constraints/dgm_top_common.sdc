@@ -135,13 +135,14 @@ if {$dgm_mode in {func mbist}} {
   # functional modes: scan_out has no hold relation to any clock
   set_false_path -hold -to [get_ports scan_out*]
   # functional modes: a partition's scan inputs end only at its scan flops'
-  # SCD pins (scripts/scan_link_check.tcl), whose setup arcs carry no
-  # condition on SCE, so the timer times them with scan_en held at 0, where
-  # the flops take D; the links are timed on tck in the scan modes. Only
-  # the links from one partition into the next: u_part0's scan inputs come
-  # from the top's lockup latches on several clocks, whose crossings keep
-  # their bounds.
-  set_false_path -setup -through [get_pins {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in*}]
+  # SCD pins, and u_part1's scan outputs only at the SCD pins of the
+  # column's chain segments (scripts/scan_link_check.tcl). Their setup arcs
+  # carry no condition on SCE, so the timer times them with scan_en held at
+  # 0, where the flops take D; the links are timed on tck in the scan
+  # modes. Only the links between neighbours on the sample clock: u_part0's
+  # scan inputs come from the top's lockup latches on several clocks, whose
+  # crossings keep their bounds.
+  set_false_path -setup -through [get_pins {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}]
 }
 if {$dgm_mode eq "flow"} {
   set_input_delay {*}$test -max 16.000 [get_ports scan_en]

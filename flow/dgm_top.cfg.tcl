@@ -58,6 +58,7 @@ set trunk_pitch 15.0
 set trunk_space 5.0
 set strap_width 3.0
 set strap_step 3
+set column_strap_width 100.0
 set bus_height 30.0
 set bus_space 5.0
 set jumper_overlap 10.0
@@ -203,3 +204,34 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_power_w 0.0002
 set clock_mux_patterns {u_clock_mux_* clk_trunk_mux clk_io_delay_*}
 set partition_power_w 0.062
+
+# column outline
+# Built with DGM_OUTLINE=column (make TOP_OUTLINE=column), this is the
+# trial of runs/023: a 2.4:1 outline whose width beyond the partitions,
+# margins and channels goes to a column west of u_part2 that holds logic
+# over its whole height. At 2.5:1 the north strip's cuts carried up to 91%
+# of their tracks. The tables stand at the ends of the north edge, since
+# over the column's head the cut under the seed table carried 90% of its
+# tracks. The configuration master, bridge and bus slave are fenced over
+# the column's head, behind the bus port, and the RLS engine is placed
+# freely: fenced over the column and its head it stood at 0.89 to 0.93
+# density and global route overflowed on a fifth to a third of the die.
+# The column's foot is held to a low density, or the column's registers
+# come into the strip beside u_part2's i/o block and their wires take
+# detours of up to 6 mm. With the tree's root at the column's head ten i/o
+# clock buffers left the i/o registers 0.11 ns late, and the clock tree
+# stage only adds buffers. The chains take a few registers at the column's
+# head between u_part1 and u_part2.
+if {[info exists ::env(DGM_OUTLINE)] && $::env(DGM_OUTLINE) eq "column"} {
+  set aspect_ratio 2.4
+  set column_partition 2
+  set seed_centre west
+  set trace_centre east
+  set central_pattern {u_cfg_master.* u_bridge.* u_ahb_slave.* u_top_regs.*}
+  set central_width 300.0
+  set central_density 0.6
+  set foot_density 20
+  set foot_height 60.0
+  set io_clock_buffers 8
+  set scan_middle_registers 6
+}

@@ -157,14 +157,31 @@ proc port_register {port_name} {
 if {$level eq "dgm_top"} {
   set partitions [lsort -dictionary [lmap inst [insts_of_master dgm_part] {$inst getName}]]
   lassign [macro_size [$block findInst [lindex $partitions 0]]] part_w part_h
-  set die_width [snap_up [expr {$west_margin + $east_margin + $partition_count * $part_w + ($partition_count - 1) * $channel_width}] 0.48]
   foreach lib [[ord::get_db] getLibs] {
     set site_object [$lib findSite $site]
     if {$site_object ne "NULL"} {
       set row_step [um [$site_object getHeight]]
     }
   }
-  set die_height [snap_down [expr {$die_area_limit / $die_width}] $row_step]
+  set gaps {}
+  for {set p 0} {$p < $partition_count} {incr p} {
+    lappend gaps [expr {$p == 0 ? $west_margin : $channel_width}]
+  }
+  if {[info exists aspect_ratio]} {
+    # the column west of one partition takes the width that the aspect
+    # ratio leaves under the area ceiling
+    set die_height [snap_down [expr {sqrt($die_area_limit / $aspect_ratio)}] $row_step]
+    set die_width [snap_down [expr {$aspect_ratio * $die_height}] 0.48]
+    set column_width [expr {$die_width - $west_margin - $east_margin - $partition_count * $part_w \
+      - ($partition_count - 2) * $channel_width}]
+    lset gaps $column_partition $column_width
+  } else {
+    set die_width [snap_up [expr {$west_margin + $east_margin + $partition_count * $part_w + ($partition_count - 1) * $channel_width}] 0.48]
+    set die_height [snap_down [expr {$die_area_limit / $die_width}] $row_step]
+  }
+  if {$die_width * $die_height > $die_area_limit} {
+    error "outline over the area ceiling"
+  }
   set north_strip [expr {$die_height - $south_strip - $part_h}]
   puts [format "outline: %.2f x %.2f um, north strip %.2f um, %.3f mm2, %.2f:1" $die_width $die_height \
     $north_strip [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
@@ -288,15 +305,18 @@ if {$level eq "dgm_part"} {
 if {$level eq "dgm_top"} {
   # partitions standing in a row, west to east
   set partition_x {}
+  set x 0.0
   for {set p 0} {$p < $partition_count} {incr p} {
     set inst [$block findInst [lindex $partitions $p]]
-    set x [expr {$west_margin + $p * ($part_w + $channel_width)}]
+    set gap [lindex $gaps $p]
+    set x [expr {$x + $gap}]
     lappend partition_x $x
     place_fixed_macro $inst $x $south_strip R0
     hard_blockage [expr {$x - $partition_halo}] [expr {$south_strip - $partition_halo}] \
       [expr {$x + $part_w + $partition_halo}] [expr {$south_strip + $part_h + $partition_halo}]
-    set gap [expr {$p == 0 ? $west_margin : $channel_width}]
-    hard_blockage [expr {$x - $gap}] $south_strip $x [expr {$south_strip + $part_h}]
+    if {!([info exists column_partition] && $p == $column_partition)} {
+      hard_blockage [expr {$x - $gap}] $south_strip $x [expr {$south_strip + $part_h}]
+    }
     if {$p == $partition_count - 1} {
       hard_blockage [expr {$x + $part_w}] $south_strip $die_width [expr {$south_strip + $part_h}]
     }
@@ -306,7 +326,13 @@ if {$level eq "dgm_top"} {
     set top_y [expr {$south_strip + $part_h}]
     hard_blockage [expr {$x - $partition_halo}] $top_y [expr {$x + $part_w + $partition_halo}] \
       [expr {[snap_up [expr {$top_y + $partition_halo}] $row_height] + 2 * $row_height}]
+    set x [expr {$x + $part_w}]
   }
+
+  # the central channel, or the column
+  set central_index [expr {[info exists column_partition] ? $column_partition : $partition_count / 2}]
+  set central_x1 [lindex $partition_x $central_index]
+  set central_x0 [expr {$central_x1 - [lindex $gaps $central_index]}]
 
   # seed table and trace at the north edge, pins down to the RLS logic: the
   # SRAMs' pins lie on the south edge of their outline, so they stand
@@ -321,10 +347,29 @@ if {$level eq "dgm_top"} {
   # nets cross, keeps Metal3 over its whole height (the tables bar Metal2
   # to Metal4), and the logic at the tables' pins stays clear of the side
   # margins.
-  set trace_x [snap_down [expr {$die_width * $trace_centre - $trace_w / 2.0}] $site_width]
-  set seed_x [snap_down [expr {$die_width * $seed_centre - $seed_w / 2.0}] $site_width]
+  # With a column, the seed table stands over the column's head, by the
+  # multiplier that it feeds, and the trace against the east margin, where
+  # the strip carries only u_part3's buses.
+  set seed_y [expr {$die_height - $seed_h}]
+  set seed_orient R0
+  if {$seed_centre eq "column"} {
+    set seed_x [snap_down [expr {($central_x0 + $central_x1 - $seed_w) / 2.0}] $site_width]
+  } elseif {$seed_centre eq "west"} {
+    set seed_x $core_inset
+  } elseif {$seed_centre eq "foot"} {
+    set seed_x [snap_up [expr {$central_x0 + $partition_halo + $macro_halo}] $site_width]
+    set seed_y [snap_up [expr {$south_strip + $row_height}] $row_height]
+    set seed_orient MX
+  } else {
+    set seed_x [snap_down [expr {$die_width * $seed_centre - $seed_w / 2.0}] $site_width]
+  }
+  if {$trace_centre eq "east"} {
+    set trace_x [snap_down [expr {$die_width - $core_inset - $trace_w}] $site_width]
+  } else {
+    set trace_x [snap_down [expr {$die_width * $trace_centre - $trace_w / 2.0}] $site_width]
+  }
   place_fixed_macro $trace $trace_x [expr {$die_height - $trace_h}] R0
-  place_fixed_macro $seed $seed_x [expr {$die_height - $seed_h}] R0
+  place_fixed_macro $seed $seed_x $seed_y $seed_orient
   cut_rows -halo_width_x $macro_halo -halo_width_y 0.5
 
   # Beside the partitions, and one row beyond them, rows stay only where
@@ -332,8 +377,6 @@ if {$level eq "dgm_top"} {
   # clock and reset, and the band of each partition's data pins, for the
   # antenna diodes at those pins. Rows elsewhere would need supply vias that
   # break the upright tracks of the margins and channels.
-  set central_x1 [lindex $partition_x [expr {$partition_count / 2}]]
-  set central_x0 [expr {$central_x1 - $channel_width}]
   set pin_y0 1e9
   set pin_y1 -1e9
   foreach mterm [[[$block findInst [lindex $partitions 0]] getMaster] getMTerms] {
@@ -368,6 +411,17 @@ if {$level eq "dgm_top"} {
   puts [format "rows beside the partitions: %d removed, kept in the central channel and beside the data pins (y %.2f to %.2f um)" \
     $removed $band_y0 $band_y1]
   foreach {macro x w h} [list $trace $trace_x $trace_w $trace_h $seed $seed_x $seed_w $seed_h] {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+      # pins on the top edge, facing the column
+      set edge_y [um [$box yMax]]
+      set rows_y [snap_up [expr {$edge_y + $pin_gap}] $row_height]
+      place_dout_rows $macro $rows_y $row_height
+      pin_keepout [expr {$x - $macro_halo}] [expr {$x + $w + $macro_halo}] $edge_y $rows_y 1
+      hard_blockage [expr {$x - $macro_halo}] [um [$box yMin]] $x $edge_y
+      hard_blockage [expr {$x + $w}] [um [$box yMin]] [expr {$x + $w + $macro_halo}] $edge_y
+      continue
+    }
     set edge_y [expr {$die_height - $h}]
     set rows_y [snap_down [expr {$edge_y - $pin_gap - $row_height}] $row_height]
     place_dout_rows $macro $rows_y -$row_height
@@ -419,21 +473,32 @@ if {$level eq "dgm_top"} {
   }
   close $pin_order_file
   place_pin -pin_name clk_sample -layer $data_pin_layer \
-    -location [list [snap_down [expr {$central_x1 - $channel_width / 2.0}] 0.48] 0] -force_to_die_boundary
+    -location [list [snap_down [expr {($central_x0 + $central_x1) / 2.0 + ([info exists column_trunk_offset] ? $column_trunk_offset : 0.0)}] 0.48] 0] -force_to_die_boundary
 
   # north edge: the bus port just west of the seed table and the tap just
   # east of the trace, so that their logic gathers between the tables; the
   # other pins take the rest of the edge
   set north_pitch 0.96
-  set x [snap_down [expr {$seed_x - $macro_halo - 20.0}] 0.48]
-  foreach port [lsort -dictionary [lmap port [get_ports {ahb_* clk_fabric rst_fabric_n}] {get_name $port}]] {
+  set bus_ports [lsort -dictionary [lmap port [get_ports {ahb_* clk_fabric rst_fabric_n}] {get_name $port}]]
+  if {[info exists central_pattern]} {
+    set x [snap_down [expr {($central_x0 + $central_x1 + [llength $bus_ports] * $north_pitch) / 2.0}] 0.48]
+  } else {
+    set x [snap_down [expr {$seed_x - $macro_halo - 20.0}] 0.48]
+  }
+  foreach port $bus_ports {
     place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
     set x [expr {$x - $north_pitch}]
   }
-  set x [snap_up [expr {$trace_x + $trace_w + $macro_halo + 20.0}] 0.48]
+  if {$trace_centre eq "east"} {
+    set x [snap_down [expr {$trace_x - $macro_halo - 20.0}] 0.48]
+    set tap_step -$north_pitch
+  } else {
+    set x [snap_up [expr {$trace_x + $trace_w + $macro_halo + 20.0}] 0.48]
+    set tap_step $north_pitch
+  }
   foreach port [lsort -dictionary [lmap port [get_ports {tap_* tck trst_n}] {get_name $port}]] {
     place_pin -pin_name $port -layer [lindex $north_pin_layers 0] -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x + $north_pitch}]
+    set x [expr {$x + $tap_step}]
   }
   place_pins -hor_layers Metal3 -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude bottom:*
@@ -469,6 +534,89 @@ if {$level eq "dgm_top"} {
   close $io_file
   puts "i/o registers: $partition_count groups of [llength $registers] in $io_rows rows of the south strip"
 
+  if {[info exists column_partition]} {
+    set column_x0 [expr {$central_x0 + $partition_halo}]
+    set column_x1 [expr {$central_x1 - $partition_halo}]
+    set column_y0 $south_strip
+    set column_y1 [expr {$south_strip + $part_h}]
+    set head_y1 [expr {$die_height - $row_height}]
+  }
+
+  # the configuration master, bridge and bus slave at the north edge over
+  # the column's head, behind the bus port and central to the partitions
+  set fence_area 0.0
+  if {[info exists central_pattern]} {
+    set fence_members {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore] || [$inst isFixed]} {
+        continue
+      }
+      foreach pattern $central_pattern {
+        if {[string match $pattern [$inst getName]]} {
+          lappend fence_members $inst
+          set fence_area [expr {$fence_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+          break
+        }
+      }
+    }
+    set fence_x0 [snap_down [expr {($central_x0 + $central_x1 - $central_width) / 2.0}] $site_width]
+    set fence_x1 [snap_up [expr {($central_x0 + $central_x1 + $central_width) / 2.0}] $site_width]
+    set fence_y0 [snap_down [expr {$head_y1 - $fence_area / $central_density / ($fence_x1 - $fence_x0)}] $row_height]
+    set fence [odb::dbRegion_create $block central_region]
+    $fence setRegionType INCLUSIVE
+    odb::dbBox_create $fence [dbu $fence_x0] [dbu $fence_y0] [dbu $fence_x1] [dbu $head_y1]
+    set fence_group [odb::dbGroup_create $fence central_group]
+    foreach inst $fence_members {
+      $fence_group addInst $inst
+    }
+    puts [format "central fence: %d cells of %s, %.0f um2, x %.2f to %.2f um, y %.2f to %.2f um" \
+      [llength $fence_members] $central_pattern $fence_area $fence_x0 $fence_x1 $fence_y0 $head_y1]
+  }
+
+  # A fence for the RLS engine over the column and the strip at its head
+  # (column outline trials): the head takes what the column cannot hold at
+  # region_density. Its area after the synthesis buffers are removed is the
+  # netlist's times region_area_factor.
+  if {[info exists region_pattern]} {
+    set members {}
+    set region_cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isCore] && ![$inst isFixed] && [string match $region_pattern [$inst getName]]} {
+        lappend members $inst
+        set region_cells [expr {$region_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set needed [expr {$region_cells * $region_area_factor / $region_density}]
+    set column_area [expr {($column_x1 - $column_x0) * ($column_y1 - $column_y0)}]
+    if {$seed_centre eq "foot"} {
+      set column_area [expr {$column_area - ($seed_w + 2 * $macro_halo) * ($seed_h + $keepout_depth)}]
+    } else {
+      set needed [expr {$needed + $seed_w * $seed_h}]
+    }
+    set head_top [expr {[info exists central_pattern] ? $fence_y0 : $head_y1}]
+    set head_height [expr {$head_y1 - $column_y1}]
+    set head_width [expr {($needed - $column_area + $fence_area / $central_density) / $head_height}]
+    set head_width [expr {max($head_width, $column_x1 - $column_x0)}]
+    set head_x0 [snap_down [expr {($column_x0 + $column_x1 - $head_width) / 2.0}] $site_width]
+    set head_x1 [snap_up [expr {($column_x0 + $column_x1 + $head_width) / 2.0}] $site_width]
+    set region [odb::dbRegion_create $block rls_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $column_x0] [dbu $column_y0] [dbu $column_x1] [dbu $column_y1]
+    odb::dbBox_create $region [dbu $head_x0] [dbu $column_y1] [dbu $head_x1] [dbu $head_top]
+    if {[info exists central_pattern]} {
+      odb::dbBox_create $region [dbu $head_x0] [dbu $fence_y0] [dbu $fence_x0] [dbu $head_y1]
+      odb::dbBox_create $region [dbu $fence_x1] [dbu $fence_y0] [dbu $head_x1] [dbu $head_y1]
+    }
+    set group [odb::dbGroup_create $region rls_group]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "region: %d cells of %s, %.0f um2 in the netlist, %.0f um2 needed; column %.2f to %.2f um, head %.2f to %.2f um (%.0f um wide)" \
+      [llength $members] $region_pattern $region_cells $needed $column_x0 $column_x1 $head_x0 $head_x1 [expr {$head_x1 - $head_x0}]]
+  }
+
   # The top's own logic belongs in the north strip and the side margins.
   # The south strip is held to a low density, so that only buffers and the
   # i/o registers use it, but for some room beside each i/o block.
@@ -476,11 +624,24 @@ if {$level eq "dgm_top"} {
   set x 0.0
   foreach io_block [concat $io_blocks [list [list $die_width $die_width]]] {
     lassign $io_block x0 x1
-    set x0 [expr {max(0.0, $x0 - $port_buffer_room)}]
-    if {$x0 - $x > 1.0} {
-      create_blockage -region [list $x 0 $x0 $strip_top] -max_density $strip_density
+    set room_x0 [expr {max(0.0, $x0 - $port_buffer_room)}]
+    if {$room_x0 - $x > 1.0} {
+      create_blockage -region [list $x 0 $room_x0 $strip_top] -max_density $strip_density
     }
     set x [expr {min($die_width, $x1 + $port_buffer_room)}]
+  }
+
+  # The column's foot is held low too, under the column and along its
+  # lowest rows, or the column's logic spills into the strip beside
+  # u_part2's i/o block and crowds its few tracks.
+  if {[info exists column_partition] && [info exists foot_density]} {
+    set io_x0 [lindex $io_blocks $column_partition 0]
+    set foot_x1 [expr {min($column_x1, $io_x0)}]
+    if {$foot_x1 - $column_x0 > 1.0} {
+      create_blockage -region [list $column_x0 0 $foot_x1 $strip_top] -max_density $foot_density
+    }
+    create_blockage -region [list $column_x0 $south_strip $column_x1 [expr {$south_strip + $foot_height}]] \
+      -max_density $foot_density
   }
 }
 

@@ -143,7 +143,8 @@ foreach trunk $trunks {
   }
   foreach column $columns {
     lassign $column c0 c1
-    if {$s0 >= $c0 && $s1 <= $c1} {
+    set step [expr {[info exists column_strap_width] && $c1 - $c0 > $column_strap_width ? $strap_step : 1}]
+    if {$s0 >= $c0 && $s1 <= $c1 && $index % $step == 0} {
       lassign $column_rows($column) r0 r1
       draw_box $net_name TopMetal1 $s0 [expr {max(0.0, $r0 - $row_height)}] $s1 [expr {$r1 + $row_height}]
       lappend column_nets "$column $net_name"

@@ -84,6 +84,7 @@ if {$level eq "dgm_top"} {
   set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
   set partitions [insts_of_master dgm_part]
   set part_boxes [lmap inst $partitions {$inst getBBox}]
+  set part_w [um [[lindex $part_boxes 0] getDX]]
 
   # the valid registers' resets, by block; data registers' resets are tied
   set reset_net ""
@@ -117,7 +118,12 @@ if {$level eq "dgm_top"} {
   foreach group [lsort -integer [dict keys $extents]] {
     lappend centres [expr {([lindex [dict get $extents $group] 0] + [lindex [dict get $extents $group] 1]) / 2.0}]
   }
-  set channel_x [expr {[um [[lindex $part_boxes [expr {[llength $part_boxes] / 2}]] xMin]] - $channel_width / 2.0}]
+  set part_x [lsort -real [lmap box $part_boxes {um [$box xMin]}]]
+  set central_index [expr {[info exists column_partition] ? $column_partition : [llength $part_boxes] / 2}]
+  set channel_x [expr {([lindex $part_x [expr {$central_index - 1}]] + $part_w + [lindex $part_x $central_index]) / 2.0}]
+  if {[info exists column_trunk_offset]} {
+    set channel_x [expr {$channel_x + $column_trunk_offset}]
+  }
   set north_y [expr {[um [[lindex $part_boxes 0] yMax]] + $partition_halo + 3 * $row_height}]
   set south_y [expr {$south_strip - $partition_halo}]
   set spine_y [expr {$south_strip / 2.0}]

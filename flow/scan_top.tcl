@@ -116,6 +116,50 @@ set first_pool [dict replace $pools $last_key [lmap item [lrange $by_distance $e
 puts [format "scan: %d registers of %s within %.0f um of the scan_out pins end the chains" \
   $end_count [lindex $last_key 0] [lindex $by_distance [expr {$end_count - 1}] 0]]
 
+# Middle segments: where partitions stand apart by a column, the chains
+# pass through registers of the same tree in the column's head between the
+# two partitions, so that no hop between partitions grows longer than those
+# across the plain channels.
+set middle_segments {}
+set middle_after ""
+if {[info exists column_partition] && $scan_middle_registers > 0} {
+  set by_x [lsort -real -index 1 [lmap name $partitions {
+    list $name [um [[[$block findInst $name] getBBox] xMin]]
+  }]]
+  set west_box [[$block findInst [lindex $by_x [expr {$column_partition - 1}] 0]] getBBox]
+  set east_box [[$block findInst [lindex $by_x $column_partition 0]] getBBox]
+  set middle_after [lindex $by_x [expr {$column_partition - 1}] 0]
+  set column_x0 [um [$west_box xMax]]
+  set column_x1 [um [$east_box xMin]]
+  set head_y [um [$east_box yMax]]
+  set middle_count [expr {$scan_chains * $scan_middle_registers}]
+  set candidates {}
+  set head_x [expr {($column_x0 + $column_x1) / 2.0}]
+  foreach inst [dict get $first_pool $last_key] {
+    lassign [inst_xy $inst] x y
+    if {$x > $column_x0 && $x < $column_x1} {
+      lappend candidates [list [expr {hypot($x - $head_x, $y - $head_y)}] $inst]
+    }
+  }
+  if {[llength $candidates] < $middle_count} {
+    error "scan: [llength $candidates] registers in the column, $middle_count needed for the middle segments"
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set middle_pool [lmap item [lrange $candidates 0 [expr {$middle_count - 1}]] {lindex $item 1}]
+  set taken [dict create]
+  foreach inst $middle_pool {
+    dict set taken [$inst getName] 1
+  }
+  dict set first_pool $last_key [lmap inst [dict get $first_pool $last_key] {
+    if {[dict exists $taken [$inst getName]]} continue
+    set inst
+  }]
+  set middle_order [serpentine_order $middle_pool [expr {$die_height / (2 * $scan_chains)}] $head_y]
+  set middle_segments [cut_segments $middle_order $scan_chains]
+  puts [format "scan: %d registers of %s within %.0f um of the column's head take the chains from %s to the next partition" \
+    $middle_count [lindex $last_key 0] [lindex $candidates [expr {$middle_count - 1}] 0] $middle_after]
+}
+
 # falling-edge trees first, so that every chain ends on a rising edge
 set first_units {}
 foreach key [lsort -command {apply {{a b} {
@@ -135,12 +179,18 @@ set total [expr {$first_count + [llength $last_order]}]
 for {set i 0} {$i < $scan_chains} {incr i} {
   set total [expr {$total + [llength $partitions] * [dict get $partition_chains $i]}]
 }
+foreach segment $middle_segments {
+  set total [expr {$total + [llength $segment]}]
+}
 set last_segments [cut_segments $last_order $scan_chains]
 set first_lengths {}
 set assigned 0
 for {set i 0} {$i < $scan_chains} {incr i} {
   set goal [expr {($i + 1) * $total / $scan_chains}]
   set fixed [expr {[llength $partitions] * [dict get $partition_chains $i] + [llength [lindex $last_segments $i]]}]
+  if {$middle_segments ne ""} {
+    incr fixed [llength [lindex $middle_segments $i]]
+  }
   set share [expr {max(0, $goal - $assigned - $fixed)}]
   lappend first_lengths $share
   set assigned [expr {$assigned + $share + $fixed}]
@@ -195,6 +245,22 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     set previous_net [odb::dbNet_create $block "${name}_scan_out_$i"]
     $out_iterm connect $previous_net
     lappend elements "block:$name:[dict get $partition_chains $i]"
+
+    # middle segment after the partition west of the column, and a lockup
+    # latch before the next partition
+    if {$name eq $middle_after} {
+      set middle_inst ""
+      foreach inst [lindex $middle_segments $i] {
+        [$inst findITerm SCD] connect $previous_net
+        set previous_net [output_net $inst Q]
+        set middle_inst $inst
+        lappend elements "cell:[$inst getName]"
+      }
+      set latch [add_lockup "scan_lockup_${i}_middle" $middle_inst]
+      [$latch findITerm GATE_N] connect [lindex [clock_root $middle_inst] 0]
+      set previous_net [output_net $latch Q]
+      lappend elements "lockup:[$latch getName]"
+    }
   }
 
   # last top segment, near the scan pins

@@ -18,8 +18,15 @@ NORTH_SINGLES = {"test_mode", "clk_fabric", "tck", "trst_n", "rst_fabric_n", "rs
 
 
 def read_settings(level):
+    """The level's settings; the column outline's block counts only when
+    DGM_OUTLINE selects it, as in the flow."""
     settings = {}
     text = open(os.path.join(ROOT, "flow", level + ".cfg.tcl")).read()
+    block = re.search(r"^if \{.*DGM_OUTLINE.*\} \{\n(.*?)^\}", text, re.M | re.S)
+    if block:
+        outline = re.search(r'DGM_OUTLINE\)\s+eq\s+"(\w+)"', block.group(0)).group(1)
+        if os.environ.get("DGM_OUTLINE") != outline:
+            text = text[:block.start()] + text[block.end():]
     for name, braced, plain in re.findall(r"^\s*set\s+(\w+)\s+(?:\{([^}]*)\}|(\S+))", text, re.M):
         settings[name] = " ".join(braced.split()) if braced else plain
     return settings
@@ -257,8 +264,27 @@ def main():
         checker.check("partition orientation", all(c[3] == "N" for _, c in partitions),
                       " ".join(orient_name.get(c[3], c[3]) for _, c in partitions))
         widths = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
-        checker.check("channel widths", all(0 <= w <= 40.0 for w in widths),
-                      " ".join("%.2f" % w for w in widths) + " um (at most 40)")
+        # the gap west of column_partition, where one is set, is the column
+        column = int(settings["column_partition"]) - 1 if "column_partition" in settings else -1
+        plain = [w for i, w in enumerate(widths) if i != column]
+        checker.check("channel widths", all(0 <= w <= 40.0 for w in plain),
+                      " ".join("%.2f" % w for w in widths) + " um (plain channels at most 40)")
+        if column >= 0:
+            x0, x1 = boxes[column][2], boxes[column + 1][0]
+            bands = 7
+            band_height = (boxes[0][3] - boxes[0][1]) / bands
+            used_bands = [0.0] * bands
+            for name, component in components.items():
+                if component[0] not in sizes or component[0] == "dgm_part" or "fill" in component[0]:
+                    continue
+                cx0, cy0, cx1, cy1 = box(component, sizes)
+                if cx0 >= x0 and cx1 <= x1 and boxes[0][1] <= cy0 < boxes[0][3]:
+                    band = min(bands - 1, int((cy0 - boxes[0][1]) / band_height))
+                    used_bands[band] += (cx1 - cx0) * (cy1 - cy0)
+            shares = [used / ((x1 - x0) * band_height) for used in used_bands]
+            checker.check("column holds logic", x1 - x0 > 40.0 and min(shares) >= 0.3,
+                          "%.2f um wide, cell area by %.0f um band from the foot %s (each at least 30%%)" % (
+                              x1 - x0, band_height, " ".join("%.0f%%" % (100 * share) for share in shares)))
         margins = [boxes[0][0] - die[0], die[2] - boxes[-1][2]]
         checker.check("side margins", all(0 <= w <= 40.0 for w in margins),
                       "west %.2f, east %.2f um (plain channels, at most 40)" % tuple(margins))
@@ -273,10 +299,11 @@ def main():
                 continue
             cx0, cy0, cx1, cy1 = box(component, sizes)
             columns = list(zip([(die[0], 0, die[0], 0)] + boxes, boxes + [(die[2], 0, die[2], 0)]))
-            for left, right in columns:
+            for index, (left, right) in enumerate(columns):
                 if cx0 < right[0] and cx1 > left[2] and cy0 < boxes[0][3] and cy1 > boxes[0][1]:
                     if not name.startswith(trunk_prefixes):
-                        in_channels.append(name)
+                        if index != column + 1:
+                            in_channels.append(name)
                     elif name in clock_trunk:
                         clock_in_channel.add(name)
         # the clock trunk's root and last buffer stand in the strips, its mux copy beside the last

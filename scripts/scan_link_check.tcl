@@ -17,12 +17,17 @@ if {![info exists ::env(FLOW_HOME)]} {
 set netlist [setting SCAN_LINK_NETLIST build/dgm_part/final.v]
 set liberty [setting SCAN_LINK_LIBERTY $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set top [setting SCAN_LINK_TOP dgm_part]
-foreach file [list $netlist $liberty] {
+set blocks [setting SCAN_LINK_BLOCKS ""]
+set starts [setting SCAN_LINK_FROM ""]
+foreach file [concat [list $netlist $liberty] $blocks] {
   if {![file readable $file]} {
     give_up "missing $file"
   }
 }
 read_liberty $liberty
+foreach file $blocks {
+  read_liberty $file
+}
 read_verilog $netlist
 if {[catch {link_design $top} message] || [get_cells -quiet *] eq ""} {
   give_up "$top does not link from $netlist"
@@ -108,21 +113,33 @@ proc enable_parity {net} {
 }
 set parities [dict create]
 
-if {[get_ports -quiet scan_in*] eq ""} {
-  give_up "$top has no scan_in port"
+# the scan inputs, or the block pins that SCAN_LINK_FROM names
+set scan_inputs {}
+if {$starts eq ""} {
+  foreach port [get_ports -quiet scan_in*] {
+    lappend scan_inputs [get_full_name $port]
+  }
+} else {
+  foreach pin [get_pins -quiet $starts] {
+    lappend scan_inputs [get_full_name $pin]
+  }
+}
+if {$scan_inputs eq ""} {
+  give_up "$top has no [expr {$starts eq "" ? "scan_in port" : "pin $starts"}]"
 }
 
 # walk each scan input through buffers, inverters and lockup latches
-set scan_inputs {}
-foreach port [get_ports scan_in*] {
-  lappend scan_inputs [get_full_name $port]
-}
 set failures 0
 foreach port [lsort -dictionary $scan_inputs] {
   set flops {}
   set latches 0
+  set blocks 0
   set problem ""
-  set pending [list [get_nets -quiet $port]]
+  if {$starts eq ""} {
+    set pending [list [get_nets -quiet $port]]
+  } else {
+    set pending [list [get_nets -quiet -of_objects [get_pins $port]]]
+  }
   set seen {}
   while {$pending ne "" && $problem eq ""} {
     set net [lindex $pending 0]
@@ -141,6 +158,9 @@ foreach port [lsort -dictionary $scan_inputs] {
       }
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_full_name $pin] eq $port} {
+        continue
+      }
       set instance [$pin instance]
       set cell [get_property $instance ref_name]
       set pin_name [get_property $pin lib_pin_name]
@@ -152,13 +172,16 @@ foreach port [lsort -dictionary $scan_inputs] {
       } elseif {[string match sg13g2_dllrq_* $cell] && $pin_name eq "D"} {
         incr latches
         lappend pending [output_net $instance]
+      } elseif {$cell eq "dgm_part" && [string match scan_in* $pin_name]} {
+        # the partition's own run of this check covers its scan inputs
+        incr blocks
       } elseif {$kind ne "passive"} {
         set problem "reaches [get_full_name $pin] ($cell)"
         break
       }
     }
   }
-  if {$problem eq "" && $flops eq ""} {
+  if {$problem eq "" && $flops eq "" && $blocks == 0} {
     set problem "reaches no SCD pin"
   }
 
@@ -181,9 +204,9 @@ foreach port [lsort -dictionary $scan_inputs] {
   }
 
   if {$problem eq ""} {
-    puts [format "%-12s %4d SCD %2d latch  PASS" $port [llength $flops] $latches]
+    puts [format "%-20s %4d SCD %2d latch %d partition  PASS" $port [llength $flops] $latches $blocks]
   } else {
-    puts [format "%-12s %4d SCD %2d latch  FAIL (%s)" $port [llength $flops] $latches $problem]
+    puts [format "%-20s %4d SCD %2d latch %d partition  FAIL (%s)" $port [llength $flops] $latches $blocks $problem]
     incr failures
   }
 }
