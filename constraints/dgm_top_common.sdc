@@ -22,6 +22,11 @@ if {$dgm_mode eq "flow"} {
   # test_mode is left free here, so tck also passes the clock muxes, but a
   # mux passes only one of its clocks at a time
   set_clock_groups -logically_exclusive -group tck -group {clk_sample clk_fabric}
+  # The partitions' views carry the reset checks of both test_mode states
+  # at rst_sample_n, and the scan modes time the bypass state's on tck. The
+  # flow, which times the partitions on the sample clock, takes their
+  # functional state.
+  set_case_analysis 0 [get_pins u_part*/test_mode]
 }
 
 # mode selection
