@@ -129,9 +129,25 @@ def main():
                 return joints[(instance_index[int(index)], pin)]
         return token
 
+    # inner nodes of a joined net take the top net's name, or the timer
+    # drops their coupling caps
+    joined_net = {}
+    for net in top_nets:
+        for words in net["*CONN"]:
+            index, _, pin = words[1][1:].partition(":")
+            if words[0] == "*I" and int(index) in instance_index:
+                joined_net[(instance_index[int(index)], net_index(port_nets[pin]["name"]))] = net["name"]
+    inner_nodes = {}
+
     def part_node(token, instance):
         if token.startswith("*"):
             index, colon, rest = token[1:].partition(":")
+            top = joined_net.get((instance, int(index)))
+            if top is not None and colon:
+                key = (instance, token)
+                if key not in inner_nodes:
+                    inner_nodes[key] = f"{top}:{700000 + len(inner_nodes)}"
+                return inner_nodes[key]
             return f"*{int(index) + offsets[instance]}{colon}{rest}"
         pin = token.split(":")[0]
         if (instance, pin) in joints:
