@@ -76,7 +76,13 @@ The outline is 2.20:1, against about 2.5:1 asked. The partitions' row fixes
 the width near 3.9 mm, and at 2.5:1 and that width the north strip would be
 about 120 um high, less than half of what its nets need (runs/015 counts
 them). All the height that the area ceiling leaves goes to the strips
-instead.
+instead. A wider outline with a logic column between u_part1 and u_part2
+was laid out in eight arrangements (runs/023, built with ``make
+TOP_OUTLINE=column``). The RLS engine places 588,000 um2 of cells, so a
+column of about 290 um holds only half of it and the rest loads a north
+strip of 200 um past 80% of its tracks at 2.5:1; at 2.40:1 the cuts stay
+under 80%, but the routes crowd the south strip and detailed routing did
+not converge.
 
 The south edge carries each partition's data pins, channel by channel in the
 order above from west to east, centred below the channel west of that

@@ -14,7 +14,15 @@ the GDS (the top's holds the partition's own layout), the DEF, the abstract
 LEF, a Liberty view per corner (slow 1.08 V 125 C, typical 1.20 V 25 C,
 fast 1.32 V -40 C, each written in a session of its own), the final
 netlists with and without supply pins, and the SPEF (the kit's extraction
-rules have one RC corner, so one SPEF serves every corner). The constraints
+rules have one RC corner, so one SPEF serves every corner). The Liberty
+views are timed on the open extractor's SPEF of the layout, the extraction
+that sign-off runs, with the capacitance scaled 1.12 at the slow corner and
+0.88 at the fast one. Their setup and hold arcs include the 5% derates of
+the block's constraints, and their clock-to-output arcs are at nominal
+delay, so the integrator's own cell derate applies to those arcs only. The
+partition's view holds two sets of reset checks at rst_sample_n, under when
+conditions on test_mode, since the scan modes bypass the reset
+synchronizers. The constraints
 of every sign-off mode are given twice. constraints/ holds them as written,
 with the files that they source and their order in modes.txt.
 sdc/LEVEL_MODE.sdc holds them as the routed layout resolves them, with each
@@ -70,18 +78,20 @@ scan\_*        not used                     16 ns each way, tck
 ============== ============================ ================================
 
 The mean clock arrival that the budgets count from, at the block's clock
-pins, from sign-off's clocks check of the make signoff run of runs/022
-(5457aae). The ADC input registers are built 0.3 ns ahead of it and the
-merged output registers 0.3 ns after it at the slow corner (0.31 ns early
-and 0.23 ns late as built, 0.13 and 0.11 ns at fast):
+pins, from sign-off's clocks check of the make signoff run of runs/024
+(5e2ded1). The ADC input registers are built 0.3 ns ahead of it and the
+merged output registers 0.3 ns after it at the slow corner (0.27 ns early
+and 0.15 ns late on average as built with the flow's extraction, 0.13 and
+0.07 ns at fast; the earliest ADC register stands 0.39 ns ahead at
+sign-off):
 
 ============== ========== ========== ==========
 clock, mode    slow       typical    fast
 ============== ========== ========== ==========
-clk_sample     3.192 ns   2.066 ns   1.440 ns
-clk_fabric     0.853 ns   0.539 ns   0.358 ns
-tck, func      3.120 ns   2.002 ns   1.376 ns
-tck, scan      3.257 ns   2.164 ns   1.545 ns
+clk_sample     3.274 ns   2.125 ns   1.483 ns
+clk_fabric     0.959 ns   0.606 ns   0.412 ns
+tck, func      3.073 ns   1.975 ns   1.357 ns
+tck, scan      3.242 ns   2.166 ns   1.549 ns
 ============== ========== ========== ==========
 
 Flat timing (scripts/flat_timing.tcl), which times the top with the
@@ -96,9 +106,10 @@ then be timed against a reference that the hand-off does not publish.
 
 The top's clock trees were built to the partition's insertion delay that
 its timing views give (minimum and maximum clock tree path at the clock
-pin, at the smallest input slew): 0.78 and 1.46 ns at slow, 0.50 and 0.94
-ns at typical, 0.34 and 0.64 ns at fast (make signoff at 2268a0e; the
-views of 5457aae are the same files).
+pin, at the smallest input slew, rising): 0.85 and 1.57 ns at slow, 0.55
+and 1.01 ns at typical, 0.38 and 0.68 ns at fast (views of 5e2ded1, timed
+on sign-off's extraction; those of release 1.1 gave 0.78 and 1.46 ns at
+slow).
 
 Resets
 ------

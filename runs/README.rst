@@ -240,3 +240,23 @@ last recorded sign-off run.
      - 0 (both)
      - 491,750 (dgm_part), 757,370 (dgm_top)
      - 5457aae
+   * - 023 column outline trials
+     - dgm_top
+     - placement and global route (t1 to t6), detailed route stopped at 458 violations (t8)
+     - +0.39 (t6), +0.30 (t8), placed; -0.70 to -8.48 (t1 to t5)
+     - .
+     - .
+     - cut table 70.6 to 151.5% at most; global route short on 6 to 37% of the die, none in t6
+     - .
+     - .
+     - 959cb6a
+   * - 024 accurate views, flat timing, make signoff (release 1.1.1)
+     - both
+     - make signoff: every level and own check passed; partition release SIGNOFF PASS; top release SIGNOFF PASS
+     - +0.800 (dgm_part), +0.059 (dgm_top)
+     - 0
+     - +0.059 (dgm_part), +0.007 (dgm_top)
+     - none short
+     - 0 (both)
+     - 491,750 (dgm_part), 747,226 (dgm_top)
+     - 5e2ded1

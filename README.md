@@ -15,67 +15,76 @@ SRAMs in all.
 
 The picture is drawn by scripts/layout_picture.tcl into build/pictures
 (`make drawings`, which make signoff runs; `make pictures` copies it here)
-from the top's final DEF of the make signoff run of runs/022 (commit
-5457aae). The
+from the top's final DEF of the make signoff run of runs/024 (commit
+5e2ded1). The
 power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
 
 Not signed off in this release, and listed in signoff/pending and under
-Open items: the partition's timing view is optimistic against flat timing
-at every pin; flat timing with sign-off's parasitics misses by up to
-0.07 ns (hold, fast) on paths inside the RLS engine that the top's
-sign-off meets on the same parasitics (with the flow's extraction, as make
-signoff runs it, it passes); and the top's outline is 2.20:1 against about
-2.5:1.
+Open items: the top's outline is 2.20:1 against about 2.5:1. Eight outlines
+with a logic column between u_part1 and u_part2 were laid out (runs/023);
+none reached a routed layout.
 
-Release 1.1 is cut from the build of one `make signoff` from a clean clone
-of 5457aae, placed beside the project's checkout, which ended "every level
-and check passed" in 7,828 s (runs/022): dgm_part SIGNOFF PASS (29 checks)
-and dgm_top SIGNOFF PASS (30 checks), with scan shift, memory BIST, the
-four-state check, hold-buffer area, flat timing, the clock table, the scan
-link check, the summed static drop and the hand-off views passing. On that
-build `signoff run signoff/dgm_part.toml --release` gives SIGNOFF PASS (30
-checks, 95 min) and `signoff run signoff/dgm_top.toml --release` gives
-SIGNOFF PASS (31 checks, 62 min), each with its own output folder. The release commit adds
-only runs/, doc/, signoff/pending, the layout picture and this file to
-5457aae. The hand-off manifests' SHA-256 are 05c932d1…517c
-(dgm_part/manifest.txt) and 071a43a6…5211 (dgm_top/manifest.txt), in full
-in runs/022_make_signoff.txt; both name 5457aae without uncommitted
-changes. Release 1.0 was 2268a0e (runs/021), with the top SIGNOFF OPEN. The
-RTL is frozen at 9b6520e, its last change. Figures name the run record in
-runs/ and the commit that produced them.
+Release 1.1.1 is cut from the build of one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 5e2ded1, placed beside the
+project's checkout, which ended "every level and check passed" in 8,034 s
+(runs/024): dgm_part SIGNOFF PASS (29 checks) and dgm_top SIGNOFF PASS (30
+checks), with scan shift, memory BIST, the four-state check, hold-buffer
+area, flat timing, the clock table, the scan link check, the summed static
+drop and the hand-off views passing. On that build `signoff run
+signoff/dgm_part.toml --release` gives SIGNOFF PASS (30 checks, 54 min) and
+`signoff run signoff/dgm_top.toml --release` gives SIGNOFF PASS (31 checks, 64 min), each with
+its own output folder. Against release 1.1 (9b9284e, runs/022, the same
+outline and partition layout) it changes the hand-off's timing views, which
+are now timed on sign-off's extraction with the derates in their check
+arcs and within 10 ps of flat timing at every partition pin (they were
+0.24 ns, and 4.7 ns at rst_sample_n in the scan modes, optimistic), and
+with them the top's layout; flat timing with sign-off's parasitics now
+passes in every mode and corner. The release commit adds to 5e2ded1 the
+stage figures that leave out the flow's scan links (the layout is the
+same bit for bit), the flat SPEF joining that keeps the boundary nets'
+coupling (checks only; flat timing and the view comparison were run on the
+release build with it), CI's check for OpenROAD, the column outline's run
+record, runs/, doc/, signoff/pending, the layout picture and this file. The
+hand-off manifests' SHA-256 are f4eab35b…3695 (dgm_part/manifest.txt) and
+68ba5acc…f113 (dgm_top/manifest.txt), in full in runs/024_make_signoff.txt;
+both name 5e2ded1 without uncommitted changes. Release 1.1 was 9b9284e
+(runs/022) and release 1.0 2268a0e (runs/021). The RTL is frozen at
+9b6520e, its last change. Figures name the run record in runs/ and the
+commit that produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 95 min) | runs/022, 5457aae |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 62 min) | runs/022, 5457aae |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 7,828 s | runs/022, 5457aae |
-| dgm_top setup / hold slack, sign-off | at least 0 | +0.145 / +0.006 ns (runs/021: +0.046 / +0.020) | runs/022, 5457aae |
-| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/022, 5457aae |
-| tck port skew, scan modes, slow / fast | 1.2 ns | 0.417 / 0.170 ns (runs/021: 1.223 ns) | runs/022, 5457aae |
-| clk_sample port skew, slow | 0.5 ns | 0.347 ns (i/o inputs built early, outputs late) | runs/022, 5457aae |
-| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/022, 5457aae |
-| static drop, VDD / VSS, dgm_top | 1.0% | 0.367% / 0.532% | runs/022, 5457aae |
-| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.399% / 0.570% (0.499% / 0.712%) | runs/022, 5457aae |
-| power at the peak workload | | 197.3 mW, each partition at its own run's 30.21 mW | runs/022, 5457aae |
-| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.848% (498 cells) / 0.773% (runs/021: 2.371% at the top) | runs/022, 5457aae |
-| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (setup +0.11 ns, hold +0.01 ns at worst); sign-off's parasitics: setup -0.01 ns, hold -0.07 ns (listed) | runs/022, 5457aae |
-| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/022, 5457aae |
-| scan link check (proof of the functional false path) | pass | pass, 16 of 16 scan inputs | runs/022, 5457aae |
-| hand-off views, both levels | written and checked | pass | runs/022, 5457aae |
-| dgm_top DRC markers, router violations | none | 0 / 0 | runs/022, 5457aae |
-| dgm_top global route | no overflow | finished; its congestion report lists 10 gcell edges one track over (runs/021: 6), which detailed routing cleared | runs/022, 5457aae |
-| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/022, 5457aae |
-| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/022, 5457aae |
-| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/022, 5457aae |
-| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/022, 5457aae |
-| outline | about 2.5:1 | 2.20:1 (Floorplan and power grid, Top outline) | runs/015, 7898a63 |
-| cells, synthesized | about 128,000 | 136,082 (4 x 23,526 + 41,978) | runs/022, 5457aae |
-| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/022, 5457aae |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 54 min) | runs/024, 5e2ded1 |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 64 min) | runs/024, 5e2ded1 |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,034 s | runs/024, 5e2ded1 |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.059 / +0.007 ns (release 1.1: +0.145 / +0.006 ns on the less accurate views) | runs/024, 5e2ded1 |
+| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/024, 5e2ded1 |
+| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.010 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns) | runs/024_view_compare.txt, 63e7a5d on the 5e2ded1 build |
+| tck port skew, scan modes, slow / fast | 1.2 ns | 0.357 / 0.266 ns | runs/024, 5e2ded1 |
+| clk_sample port skew, slow | 0.5 ns | 0.389 ns (i/o inputs built early, outputs late) | runs/024, 5e2ded1 |
+| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/024, 5e2ded1 |
+| static drop, VDD / VSS, dgm_top | 1.0% | 0.409% / 0.507% | runs/024, 5e2ded1 |
+| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.441% / 0.545% (0.552% / 0.681%) | runs/024, 5e2ded1 |
+| power at the peak workload | | 190.1 mW, each partition at its own run's 30.21 mW | runs/024, 5e2ded1 |
+| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.823% (464 cells) / 0.773% (321 cells) | runs/024, 5e2ded1 |
+| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.33 / +0.05 ns at worst); sign-off's parasitics: pass (+0.06 / +0.01 ns, sign-off's own figures) | runs/024_flat_timing.txt, 63e7a5d on the 5e2ded1 build |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/024, 5e2ded1 |
+| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/024, 5e2ded1 |
+| hand-off views, both levels | written and checked | pass | runs/024, 5e2ded1 |
+| dgm_top DRC markers, router violations | none | 0 / 0 | runs/024, 5e2ded1 |
+| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/024, 5e2ded1 |
+| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/024, 5e2ded1 |
+| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/024, 5e2ded1 |
+| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/024, 5e2ded1 |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/024, 5e2ded1 |
+| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 did not route (runs/023) | runs/023, 959cb6a |
+| cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/024, 5e2ded1 |
+| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/024, 5e2ded1 |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
-| CI, clean clone | about 30 min | 23 min 31 s | 5457aae |
+| CI, clean clone | about 30 min | 19 min 46 s | 63e7a5d |
 
 ## Building and testing
 
@@ -91,8 +100,9 @@ the early constraint check on each placed design, the macro and grid checks
 of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
-(make, git, coreutils) and the KLayout module that the build uses. A clean clone of 5457aae passed .ci/run with an empty HOME in
-23 min 31 s, at lower priority beside a make signoff run.
+(make, git, coreutils) and the KLayout module that the build uses. A clean
+clone of 63e7a5d passed .ci/run with an empty HOME in 19 min 46 s, at lower
+priority beside a make signoff run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
@@ -101,7 +111,8 @@ SRAMs, a four-state reset check, hold-buffer area, flat timing across the
 levels (with the two levels' SPEF joined across the partition pins, port
 budgets counted from the top's mean clock arrival), the clock arrival
 table with every port-path register, the scan link check behind the
-functional false path into the partitions' scan inputs, the summed static
+functional false paths into the partitions' scan inputs and from u_part1's
+scan outputs, the summed static
 drop of both levels, the hand-off views with their checks and the layout
 pictures (into build/pictures). Steps that need nothing of each other run side by side: the
 partition's sign-off beside the top's flow, and the own checks beside the
@@ -111,7 +122,8 @@ build/steps. `make signoff SIGNOFF_ARGS=--record` writes each run's figures
 into runs/signoff.csv instead of comparing them. Run it from a clone beside
 the project's checkout, so that the lock check finds the locked limits.
 `make cut-table` counts the nets across the routing cuts of the placed top
-against the tracks left there (runs/015).
+against the tracks left there (runs/015). `make TOP_OUTLINE=column` lays the
+top out in the column outline of runs/023 instead of the signed-off one.
 
 The project needs the machine's `signoff` command (the sign-off), and the
 synthesis, layout and simulation tools named in tools/README.rst, with the
@@ -164,33 +176,32 @@ partition's chain is listed in place under its instance name.
 
 signoff/pending lists each miss with its figure and cause. The rest:
 
-- The partition's timing view is optimistic against flat timing at every
-  pin (runs/022, view comparison): it is written on the layout tool's
-  extraction, which reads the partition's wires with 2 to 6 times less
-  resistance than sign-off's extractor, and its SDC drops the hold checks
-  at scan_in and rst_sample_n. Views from sign-off's extraction and a
-  self-contained view SDC brought the worst from 4.8 ns to 0.37 ns, but a
-  top built on them missed sign-off by 0.004 ns (setup) and 0.009 ns
-  (hold), and they were not taken into this release. What remains is most
-  likely the derates, which the view's check arcs leave out.
-- The flow's extraction at the top is the layout tool's too, so the ECO
+- The top's outline is 2.20:1 against about 2.5:1. The RLS engine places
+  588,000 um2 of cells, half as much again as the plan counted, and a
+  column of about 290 um between u_part1 and u_part2 holds only half of
+  it: at 2.5:1 the rest loads the 200 um north strip past 80% of its tracks
+  in every arrangement tried, and at 2.40:1, where the cuts stay under 80%,
+  the routes crowd the south strip and detailed routing did not converge
+  (runs/023). `make TOP_OUTLINE=column` builds that arrangement; the
+  sign-off configuration would also need u_part2's scan inputs held with
+  u_part0's, since the column's chain segments drive them.
+- The top's sign-off setup margin is +0.059 ns, inside the RLS engine (from
+  u_rls.u_mult_d.partial_low[20] into theta1_stage and theta2_stage),
+  against +0.145 ns in release 1.1, whose views were optimistic; the
+  configuration read paths from u_part0 and u_part1 are among the top's
+  worst paths again.
+- The flow's extraction at the top is the layout tool's, so the ECO
   stage's slack and sign-off's part by up to 0.14 ns (setup) and 0.06 ns
-  (hold, fast) on the same layout; the margins hold it (runs/022).
-- Flat timing with sign-off's parasitics misses by 0.01 ns (setup) and
-  0.05 to 0.07 ns (hold, fast) on paths inside the RLS engine that the
-  top's sign-off meets on the same parasitics: the flat timer takes the
-  kit's pin capacitance ranges as separate early and late loads, which
-  spreads the clock paths further than sign-off does (runs/022). With the
-  flow's extraction flat timing passes, and make signoff runs it so.
+  (hold, fast) on the same layout; the margins hold it (runs/022). The
+  views are timed on sign-off's extraction instead.
+- The flow's constraints time the scan links between partitions on the
+  sample clock's half period, which no sign-off mode does; the flow repairs
+  them, and its stage figures leave them out.
 - A register stage for the partitions' configuration answers was tried and
   not landed: on that netlist the north clock tree came out 1.2 ns longer
   and sign-off missed setup by 0.40 ns in the RLS engine, for a cause not
-  found (runs/022). The configuration read path is no longer among the
-  top's worst paths.
-- The top's outline is 2.20:1 against about 2.5:1: the partitions' row fixes
-  the width, and the north strip needs the height (Floorplan and power grid,
-  Top outline; runs/015).
-- The top holds about 42,000 cells against the planned 32,000, almost all in
+  found (runs/022).
+- The top holds about 41,000 cells against the planned 32,000, almost all in
   the RLS engine (runs/001); the die is 6.986 mm2 of the 7 mm2 allowed.
 - At this size the top's DRC leaves out the kit's extra rules, as a release
   does; the partition's runs take them in.
