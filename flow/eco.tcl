@@ -93,8 +93,13 @@ if {$misses == 0} {
   # u_part1/scan_in[13] (-0.05 ns) was the worst endpoint, the repair
   # stopped on it, and the RLS engine's paths kept 0.33 ns on these wires
   # where the margin asks 0.5; sign-off read them at +0.059 ns (runs/025).
-  # Their setup is held false for the repair; their hold is repaired.
-  set links [get_pins -quiet {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}]
+  # Their setup is held false for the repair; their hold is repaired. A
+  # level's settings may add pins to the list (eco_free_links).
+  set link_patterns {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}
+  if {[info exists eco_free_links]} {
+    lappend link_patterns {*}$eco_free_links
+  }
+  set links [get_pins -quiet $link_patterns]
   if {[llength $links]} {
     set_false_path -setup -through $links
   }
