@@ -62,8 +62,12 @@ define stamp
 endef
 
 # per level: synthesis, floorplan, power grid, placement
+# The top's synthesis times the partition by its slow view, so it waits for
+# it: started first, as a plain make final-top from a clean build did, it
+# ran without the view and gave 42,138 cells where make signoff's gave
+# 41,008 (runs/025).
 define level_rules
-$(BUILD)/$(1)/1_synth.hash: FORCE
+$(BUILD)/$(1)/1_synth.hash: $(2) FORCE
 	$$(call stamp,$$(TOOL_FILES) $$(RTL_$(1)) $$(SDC_FILES_$(1)),$(1) $$(RTL_$(1)) $$(TOOL_VERSIONS),$(2))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
