@@ -80,9 +80,11 @@ instead. A wider outline with a logic column between u_part1 and u_part2
 was laid out in eight arrangements (runs/023, built with ``make
 TOP_OUTLINE=column``). The RLS engine places 588,000 um2 of cells, so a
 column of about 290 um holds only half of it and the rest loads a north
-strip of 200 um past 80% of its tracks at 2.5:1; at 2.40:1 the cuts stay
-under 80%, but the routes crowd the south strip and detailed routing did
-not converge.
+strip of 200 um past 80% of its tracks at 2.5:1. At 2.40:1 the cuts stay
+under 80%; a later trial of that arrangement (t9, runs/025) routed clean and
+met setup at sign-off's parasitics, but missed hold in the scan modes and
+clk_sample's port skew, and placed so only at 4 threads, so the signed-off
+outline stays the one described here.
 
 The south edge carries each partition's data pins, channel by channel in the
 order above from west to east, centred below the channel west of that

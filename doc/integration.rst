@@ -78,8 +78,8 @@ scan\_*        not used                     16 ns each way, tck
 ============== ============================ ================================
 
 The mean clock arrival that the budgets count from, at the block's clock
-pins, from sign-off's clocks check of the make signoff run of runs/024
-(5e2ded1). The ADC input registers are built 0.3 ns ahead of it and the
+pins, from sign-off's clocks check of the make signoff run of runs/025
+(05b02ef). The ADC input registers are built 0.3 ns ahead of it and the
 merged output registers 0.3 ns after it at the slow corner (0.27 ns early
 and 0.15 ns late on average as built with the flow's extraction, 0.13 and
 0.07 ns at fast; the earliest ADC register stands 0.39 ns ahead at
@@ -88,10 +88,10 @@ sign-off):
 ============== ========== ========== ==========
 clock, mode    slow       typical    fast
 ============== ========== ========== ==========
-clk_sample     3.274 ns   2.125 ns   1.483 ns
+clk_sample     3.275 ns   2.126 ns   1.483 ns
 clk_fabric     0.959 ns   0.606 ns   0.412 ns
 tck, func      3.073 ns   1.975 ns   1.357 ns
-tck, scan      3.242 ns   2.166 ns   1.549 ns
+tck, scan      3.243 ns   2.166 ns   1.550 ns
 ============== ========== ========== ==========
 
 Flat timing (scripts/flat_timing.tcl), which times the top with the

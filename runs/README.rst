@@ -260,3 +260,13 @@ last recorded sign-off run.
      - 0 (both)
      - 491,750 (dgm_part), 747,226 (dgm_top)
      - 5e2ded1
+   * - 025 ECO repair past the scan links, make signoff (release 1.1.2); column t9
+     - both
+     - make signoff: every level and own check passed; partition release SIGNOFF PASS; top release SIGNOFF PASS. Column t9 (2.40:1): routed clean, sign-off preview setup +0.037, scan-mode hold -0.081
+     - +0.800 (dgm_part), +0.165 (dgm_top); t9 +0.037
+     - 0
+     - +0.059 (dgm_part), +0.006 (dgm_top); t9 -0.081
+     - none short; t9 none short
+     - 0 (both)
+     - 491,750 (dgm_part), 747,204 (dgm_top)
+     - 05b02ef; t9 a07602f

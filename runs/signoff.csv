@@ -16,16 +16,16 @@ dgm_part,timed_endpoints,37418
 dgm_part,wire_length_um,1.64522e+06
 dgm_top,bench_latency_cycles,14
 dgm_top,bench_merged_msps,1200
-dgm_top,cell_area_um2,747226
+dgm_top,cell_area_um2,747204
 dgm_top,core_area_um2,6.95484e+06
 dgm_top,die_area_um2,6.98621e+06
 dgm_top,excepted_endpoints,8968
 dgm_top,exceptions,26
-dgm_top,hold_slack_ns,0.006567
+dgm_top,hold_slack_ns,0.006367
 dgm_top,max_delays_ns,56.666
 dgm_top,period_ns,6.666
-dgm_top,power_mw,190.08
-dgm_top,setup_slack_ns,0.059209
+dgm_top,power_mw,190.078
+dgm_top,setup_slack_ns,0.165224
 dgm_top,synth_cells,41002
 dgm_top,timed_endpoints,52250
-dgm_top,wire_length_um,3.69511e+06
+dgm_top,wire_length_um,3.69553e+06

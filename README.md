@@ -15,76 +15,74 @@ SRAMs in all.
 
 The picture is drawn by scripts/layout_picture.tcl into build/pictures
 (`make drawings`, which make signoff runs; `make pictures` copies it here)
-from the top's final DEF of the make signoff run of runs/024 (commit
-5e2ded1). The
+from the top's final DEF of the make signoff run of runs/025 (commit
+05b02ef). The
 power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
 
 Not signed off in this release, and listed in signoff/pending and under
-Open items: the top's outline is 2.20:1 against about 2.5:1. Eight outlines
-with a logic column between u_part1 and u_part2 were laid out (runs/023);
-none reached a routed layout.
+Open items: the top's outline is 2.20:1 against about 2.5:1. Column
+outlines between u_part1 and u_part2 were laid out (runs/023, runs/025);
+the best, at 2.40:1, routes clean and meets setup at sign-off's parasitics
+but misses hold in the scan modes and clk_sample's port skew.
 
-Release 1.1.1 is cut from the build of one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of 5e2ded1, placed beside the
-project's checkout, which ended "every level and check passed" in 8,034 s
-(runs/024): dgm_part SIGNOFF PASS (29 checks) and dgm_top SIGNOFF PASS (30
+Release 1.1.2 is cut from the build of one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 05b02ef, placed beside the
+project's checkout, which ended "every level and check passed" in 8,136 s
+(runs/025): dgm_part SIGNOFF PASS (29 checks) and dgm_top SIGNOFF PASS (30
 checks), with scan shift, memory BIST, the four-state check, hold-buffer
 area, flat timing, the clock table, the scan link check, the summed static
 drop and the hand-off views passing. On that build `signoff run
-signoff/dgm_part.toml --release` gives SIGNOFF PASS (30 checks, 54 min) and
-`signoff run signoff/dgm_top.toml --release` gives SIGNOFF PASS (31 checks, 64 min), each with
-its own output folder. Against release 1.1 (9b9284e, runs/022, the same
-outline and partition layout) it changes the hand-off's timing views, which
-are now timed on sign-off's extraction with the derates in their check
-arcs and within 10 ps of flat timing at every partition pin (they were
-0.24 ns, and 4.7 ns at rst_sample_n in the scan modes, optimistic), and
-with them the top's layout; flat timing with sign-off's parasitics now
-passes in every mode and corner. The release commit adds to 5e2ded1 the
-stage figures that leave out the flow's scan links (the layout is the
-same bit for bit), the flat SPEF joining that keeps the boundary nets'
-coupling (checks only; flat timing and the view comparison were run on the
-release build with it), CI's check for OpenROAD, the column outline's run
-record, runs/, doc/, signoff/pending, the layout picture and this file. The
-hand-off manifests' SHA-256 are f4eab35b…3695 (dgm_part/manifest.txt) and
-68ba5acc…f113 (dgm_top/manifest.txt), in full in runs/024_make_signoff.txt;
-both name 5e2ded1 without uncommitted changes. Release 1.1 was 9b9284e
+signoff/dgm_part.toml --release` gives SIGNOFF PASS (30 checks, 57 min)
+and `signoff run signoff/dgm_top.toml --release` gives SIGNOFF PASS (31 checks, 66 min), each
+with its own output folder. Against release 1.1.1 (b4604b7, built from
+5e2ded1, runs/024; the same outline, partition and clock trees) it changes
+the top's ECO stage, whose repair no longer stops on the flow's scan links:
+the top's sign-off setup margin is +0.165 ns, was +0.059 ns. The release
+commit adds to 05b02ef the column outline's trial settings, the top's
+synthesis waiting for the partition's view (a plain `make final-top` from a
+clean build of the release commit gives both levels' final DEF of the make
+signoff run bit for bit), runs/, doc/, signoff/pending, the layout picture
+and this file. The hand-off manifests' SHA-256 are a3d275de…8952
+(dgm_part/manifest.txt) and f6a15897…660c (dgm_top/manifest.txt), in full
+in runs/025_make_signoff.txt; both name 05b02ef without uncommitted
+changes. Release 1.1.1 was b4604b7 (runs/024), release 1.1 9b9284e
 (runs/022) and release 1.0 2268a0e (runs/021). The RTL is frozen at
 9b6520e, its last change. Figures name the run record in runs/ and the
 commit that produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 54 min) | runs/024, 5e2ded1 |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 64 min) | runs/024, 5e2ded1 |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,034 s | runs/024, 5e2ded1 |
-| dgm_top setup / hold slack, sign-off | at least 0 | +0.059 / +0.007 ns (release 1.1: +0.145 / +0.006 ns on the less accurate views) | runs/024, 5e2ded1 |
-| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/024, 5e2ded1 |
-| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.010 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns) | runs/024_view_compare.txt, 63e7a5d on the 5e2ded1 build |
-| tck port skew, scan modes, slow / fast | 1.2 ns | 0.357 / 0.266 ns | runs/024, 5e2ded1 |
-| clk_sample port skew, slow | 0.5 ns | 0.389 ns (i/o inputs built early, outputs late) | runs/024, 5e2ded1 |
-| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/024, 5e2ded1 |
-| static drop, VDD / VSS, dgm_top | 1.0% | 0.409% / 0.507% | runs/024, 5e2ded1 |
-| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.441% / 0.545% (0.552% / 0.681%) | runs/024, 5e2ded1 |
-| power at the peak workload | | 190.1 mW, each partition at its own run's 30.21 mW | runs/024, 5e2ded1 |
-| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.823% (464 cells) / 0.773% (321 cells) | runs/024, 5e2ded1 |
-| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.33 / +0.05 ns at worst); sign-off's parasitics: pass (+0.06 / +0.01 ns, sign-off's own figures) | runs/024_flat_timing.txt, 63e7a5d on the 5e2ded1 build |
-| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/024, 5e2ded1 |
-| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/024, 5e2ded1 |
-| hand-off views, both levels | written and checked | pass | runs/024, 5e2ded1 |
-| dgm_top DRC markers, router violations | none | 0 / 0 | runs/024, 5e2ded1 |
-| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/024, 5e2ded1 |
-| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/024, 5e2ded1 |
-| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/024, 5e2ded1 |
-| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/024, 5e2ded1 |
-| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/024, 5e2ded1 |
-| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 did not route (runs/023) | runs/023, 959cb6a |
-| cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/024, 5e2ded1 |
-| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/024, 5e2ded1 |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 57 min) | runs/025, 05b02ef |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 66 min) | runs/025, 05b02ef |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,136 s | runs/025, 05b02ef |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.165 / +0.006 ns (release 1.1.1: +0.059 / +0.007 ns) | runs/025, 05b02ef |
+| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/025, 05b02ef |
+| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.010 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the partition and its views are unchanged since | runs/024_view_compare.txt, 63e7a5d on the 5e2ded1 build |
+| tck port skew, scan modes, slow / fast | 1.2 ns | 0.357 / 0.266 ns | runs/025, 05b02ef |
+| clk_sample port skew, slow | 0.5 ns | 0.389 ns (i/o inputs built early, outputs late) | runs/025, 05b02ef |
+| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/025, 05b02ef |
+| static drop, VDD / VSS, dgm_top | 1.0% | 0.409% / 0.507% | runs/025, 05b02ef |
+| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.441% / 0.545% (0.552% / 0.681%) | runs/025, 05b02ef |
+| power at the peak workload | | 190.1 mW, each partition at its own run's 30.21 mW | runs/025, 05b02ef |
+| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.823% (464 cells) / 0.773% (321 cells) | runs/025, 05b02ef |
+| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.40 / +0.05 ns at worst); sign-off's parasitics: pass (+0.17 / +0.01 ns, sign-off's own figures) | runs/025, 05b02ef |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/025, 05b02ef |
+| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/025, 05b02ef |
+| hand-off views, both levels | written and checked | pass | runs/025, 05b02ef |
+| dgm_top DRC markers, router violations | none | 0 / 0 | runs/025, 05b02ef |
+| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/025, 05b02ef |
+| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/025, 05b02ef |
+| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/025, 05b02ef |
+| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/025, 05b02ef |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/025, 05b02ef |
+| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (the best, 2.40:1, misses scan-mode hold by 0.081 ns and clk_sample port skew by 0.011 ns at a sign-off preview) | runs/023, runs/025 |
+| cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/025, 05b02ef |
+| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
-| CI, clean clone | about 30 min | 19 min 46 s | 63e7a5d |
+| CI, clean clone | about 30 min | 21 min 11 s | a07602f |
 
 ## Building and testing
 
@@ -101,8 +99,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of 63e7a5d passed .ci/run with an empty HOME in 19 min 46 s, at lower
-priority beside a make signoff run.
+clone of a07602f passed .ci/run with an empty HOME in 21 min 11 s, beside a
+sign-off release run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
@@ -123,7 +121,11 @@ into runs/signoff.csv instead of comparing them. Run it from a clone beside
 the project's checkout, so that the lock check finds the locked limits.
 `make cut-table` counts the nets across the routing cuts of the placed top
 against the tracks left there (runs/015). `make TOP_OUTLINE=column` lays the
-top out in the column outline of runs/023 instead of the signed-off one.
+top out in the column outline of runs/023 and runs/025 instead of the
+signed-off one. Its trial t9 was built with the partition at the pinned
+thread count (`make final-part views-part`) and then `make
+TOP_OUTLINE=column FLOW_THREADS=4 final-top`; at the pinned 8 threads the
+top stops at the route stage's floor.
 
 The project needs the machine's `signoff` command (the sign-off), and the
 synthesis, layout and simulation tools named in tools/README.rst, with the
@@ -148,7 +150,7 @@ commit, noting uncommitted changes. Nothing built is committed.
 | abstract | LEVEL.lef | partition: the views run at the slow corner, supply pins its TopMetal1 straps; top: scripts/handoff/top_abstract.tcl, supply pins the five TopMetal2 taps of each rail, each open to the north edge; abstract_check.txt: pins, obstructions over every wire, nothing past the layout |
 | timing | LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib | one views run per corner; abstract_check.txt: each corner one cell with the abstract's pins, no two corners alike |
 | constraints | constraints/, modes.txt, sdc/LEVEL_MODE.sdc | the SDC of each sign-off mode with the files it sources, and each mode resolved on the routed layout so that it needs no helper script |
-| scan chains | LEVEL_chains.json | scripts/handoff/chain_definitions.py, traced in the final netlist and matched against the stitching's list |
+| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
 | simulations | simulations.txt | scan shift through every chain and, at the top, March C- on all 18 SRAMs from the TAP, on the final netlists |
 
 Each chain entry gives the scan-in and scan-out pins, the length and the
@@ -180,23 +182,29 @@ signoff/pending lists each miss with its figure and cause. The rest:
   588,000 um2 of cells, half as much again as the plan counted, and a
   column of about 290 um between u_part1 and u_part2 holds only half of
   it: at 2.5:1 the rest loads the 200 um north strip past 80% of its tracks
-  in every arrangement tried, and at 2.40:1, where the cuts stay under 80%,
-  the routes crowd the south strip and detailed routing did not converge
-  (runs/023). `make TOP_OUTLINE=column` builds that arrangement; the
-  sign-off configuration would also need u_part2's scan inputs held with
-  u_part0's, since the column's chain segments drive them.
-- The top's sign-off setup margin is +0.059 ns, inside the RLS engine (from
-  u_rls.u_mult_d.partial_low[20] into theta1_stage and theta2_stage),
-  against +0.145 ns in release 1.1, whose views were optimistic; the
-  configuration read paths from u_part0 and u_part1 are among the top's
-  worst paths again.
+  in every arrangement tried (runs/023). At 2.40:1 with the engine placed
+  freely (t9, runs/025) the top routes clean and a sign-off preview read
+  setup +0.037 ns, but hold in the scan modes misses by 0.081 ns (the
+  bridge into the configuration master, whose leaf of the sample tree is
+  0.40 ns after the bridge's fabric leaf on tck) and clk_sample's port skew
+  is 0.511 ns against 0.5; it placed so only at 4 threads, while at the
+  pinned 8 the lockup latches ahead of u_part0 hung 2.4 ns after its clock
+  pin and the route stage's floor stopped it. The rest of sign-off was not
+  run on it, and the sign-off configuration would also need u_part2's scan
+  inputs held with u_part0's, since the column's chain segments drive them.
+- The top's worst setup paths at sign-off are long one-drive nets of the
+  RLS engine's pair registers (+0.165 ns) and the lockup links into
+  u_part0's scan inputs (+0.178 ns). The ECO stage reads the lockup link
+  0.18 ns better on its own extraction, and the pair register path is not
+  among the paths that it reports (down to +0.63 ns).
 - The flow's extraction at the top is the layout tool's, so the ECO
   stage's slack and sign-off's part by up to 0.14 ns (setup) and 0.06 ns
   (hold, fast) on the same layout; the margins hold it (runs/022). The
   views are timed on sign-off's extraction instead.
 - The flow's constraints time the scan links between partitions on the
-  sample clock's half period, which no sign-off mode does; the flow repairs
-  them, and its stage figures leave them out.
+  sample clock's half period, which no sign-off mode does; the flow's
+  clock tree and route stages still repair them, while the stage figures,
+  the route stage's floor and the ECO stage's repair leave them out.
 - A register stage for the partitions' configuration answers was tried and
   not landed: on that netlist the north clock tree came out 1.2 ns longer
   and sign-off missed setup by 0.40 ns in the RLS engine, for a cause not
