@@ -121,8 +121,9 @@ Each in its own output folder, on the make signoff build
 
 The hand-off manifests' SHA-256 are a3d275de…8952 (dgm_part) and
 f6a15897…660c (dgm_top), in full in 025_make_signoff.txt; both name
-05b02ef. CI (.ci/run on a clean clone of a07602f, empty HOME, beside the top's
-release run): make ci passed, 21 min 11 s.
+05b02ef. CI (.ci/run on a clean clone, empty HOME): make ci passed on
+a07602f in 21 min 11 s, beside the top's release run, and on the release
+commit 355e7d2 in 18 min 9 s.
 
 Rebuilding from the release commit
 ----------------------------------

@@ -82,7 +82,7 @@ commit that produced them.
 | cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/025, 05b02ef |
 | scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
-| CI, clean clone | about 30 min | 21 min 11 s | a07602f |
+| CI, clean clone | about 30 min | 18 min 9 s | 355e7d2 |
 
 ## Building and testing
 
@@ -99,8 +99,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of a07602f passed .ci/run with an empty HOME in 21 min 11 s, beside a
-sign-off release run.
+clone of 355e7d2 passed .ci/run with an empty HOME in 18 min 9 s (a07602f,
+beside a sign-off release run, in 21 min 11 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
