@@ -214,6 +214,19 @@ clk_sample port skew, slow  0.511 ns against 0.5: gen_io[0]'s i/o registers
 electrical                  pass
 =========================== =====================================================
 
+A further trial on t9 (t12, settings and script not committed) moved the
+16 lockup latches ahead of u_part0 onto the net of u_part0's clock pin
+after the tree (tracing back through the buffers that placement had put
+between most latches and the pins) and kept 0.16 ns of hold in hand at the
+ECO stage, the flow-to-sign-off difference measured on the bridge paths.
+The route stage then met its floor (-0.003 ns) and routed clean, and a
+preview passed hold in the scan modes, but the hold and delay cells came to
+2.07% of the cell area (over the 2% limit), setup read -0.427 ns
+(u_rls.theta2_select[2] into theta2_read[24], 43 endpoints) and the leaf
+driving u_part0's clock pin had a fanout of 16 against the limit of 8: the
+latches want a clock buffer of their own, and the extra hold margin only
+the bridge's endpoints.
+
 So t9 is the first column outline to route clean and meet setup at
 sign-off's parasitics, and it is still open on three counts: the hold of
 the bridge into the configuration master in the scan modes, the i/o clock
