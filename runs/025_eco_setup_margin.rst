@@ -145,7 +145,7 @@ Column outline, trial t9
 The column outline of runs/023 (t8's arrangement: 4,091.04 x 1,704.78 um,
 2.40:1, the RLS engine placed freely, the configuration master, bridge and
 bus slave fenced over the column's head, the column's foot held low, middle
-scan segments) was laid out again on this session's flow and the views of
+scan segments) was laid out again on the flow of a07602f and the views of
 runs/024 (``make TOP_OUTLINE=column``), as t9. The partition is release
 1.1.1's, bit for bit.
 
