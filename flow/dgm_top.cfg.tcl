@@ -234,10 +234,4 @@ if {[info exists ::env(DGM_OUTLINE)] && $::env(DGM_OUTLINE) eq "column"} {
   set foot_height 60.0
   set io_clock_buffers 8
   set scan_middle_registers 6
-  # The ECO's repair stalled on the link from the top's lockup latch into
-  # u_part0/scan_in[13] (+0.148 ns on the flow's wires), which it cannot
-  # mend, and left the RLS engine's path into the trace at -0.27 ns at
-  # sign-off; with the link left out of the repair (its figures keep it)
-  # sign-off read +0.037 ns (runs/025).
-  set eco_free_links {u_part0/scan_in*}
 }
