@@ -414,6 +414,66 @@ if {$muxed} {
   puts "clock trees on: $port_nets"
   clock_tree_synthesis {*}$tree_options
 }
+
+# The lockup latches ahead of a partition's scan inputs, which placement
+# put beside them, take the partition's own clock: leaf buffers on the net
+# of its clock pin, beside the pin, each with at most lockup_clock_fanout
+# latches. On a leaf of the tree chosen by the placer they could open up to
+# 2.4 ns after the partition's registers sample (runs/025).
+proc partition_lockup_clock {} {
+  global block partition_lockup_cell partition_clock_pin
+  set master [[ord::get_db] findMaster $partition_lockup_cell]
+  set placed {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {![regexp {^(.+)_lockup_clock_(\d+)$} [$net getName] -> partition index]} {
+      continue
+    }
+    set inst [$block findInst $partition]
+    set top [[$inst getBBox] yMax]
+    set clock_iterm [$inst findITerm $partition_clock_pin]
+    set clock_box [$clock_iterm getBBox]
+
+    # leaf buffer beside the clock pin
+    set latch_count [llength [$net getITerms]]
+    set buffer [odb::dbInst_create $block $master ${partition}_lockup_clkbuf_$index]
+    [$buffer findITerm A] connect [$clock_iterm getNet]
+    [$buffer findITerm X] connect $net
+    set location [list [$clock_box xMin] [expr {$top + [dbu 4.0]}]]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [list $net [$buffer getName]]
+    lappend placed [list $buffer $location]
+    puts "$partition: $latch_count lockup latches on [$buffer getName]"
+  }
+  detailed_placement
+  foreach item $placed {
+    check_delay_buffers [list [lindex $item 0]] [lindex $item 1] "its place by the partition's pins"
+  }
+
+  # the latches' clock against the partition pin's, at the slow corner
+  estimate_parasitics -placement
+  foreach net [$block getNets] {
+    if {![regexp {^(.+)_lockup_clock_(\d+)$} [$net getName] -> partition index]} {
+      continue
+    }
+    set pins [list [sta::db_to_sta_pin [[$block findInst $partition] findITerm $partition_clock_pin]]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+      if {![regexp {\(clk_sample \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      puts [format "lockup clock %-40s %.3f ns" [get_full_name $pin] $late]
+    }
+  }
+}
+if {[info exists partition_lockup_cell]} {
+  partition_lockup_clock
+}
 puts "clock tree took [expr {[clock seconds] - $stage_start}] s"
 
 # port budgets now count from the tree's mean arrival

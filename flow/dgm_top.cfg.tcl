@@ -234,4 +234,15 @@ if {[info exists ::env(DGM_OUTLINE)] && $::env(DGM_OUTLINE) eq "column"} {
   set foot_height 60.0
   set io_clock_buffers 8
   set scan_middle_registers 6
+  # The lockup latches ahead of u_part0 stand beside its scan inputs on
+  # leaf buffers of their own, which hang on the net of its clock pin. On a
+  # leaf of the tree that the placer chose they opened 2.4 ns after its
+  # clock pin at 8 threads, and the route stage's floor stopped the layout
+  # (runs/025).
+  set partition_lockup_cell sg13g2_buf_4
+  set lockup_clock_fanout 8
+  set partition_clock_pin clk_sample
+  # With them 4 and 8 threads gave the same placement and clock tree
+  # (runs/026); the column is laid out at 4, its count in t9.
+  set layout_threads 4
 }

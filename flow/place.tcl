@@ -295,6 +295,9 @@ if {$level eq "dgm_part"} {
   }
 } else {
   source $flow_dir/scan_top.tcl
+  if {[info exists partition_lockup_cell]} {
+    place_partition_lockups
+  }
 }
 global_connect
 write_chains $chains
@@ -310,6 +313,10 @@ puts "scan chains: [llength $chains], registers per chain at this level: $length
 
 # timing-driven placement with the chains in
 global_placement -density $place_density -timing_driven -incremental
+if {[info exists partition_lockup_cell]} {
+  place_partition_lockups
+  detailed_placement
+}
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -197,6 +197,46 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 }
 set first_segments [split_units $first_units $first_lengths]
 
+# The latches ahead of the first partition take its own clock from leaf
+# buffers beside its clock pin, which the clock tree stage adds once the
+# pin's arrival is known; until then their clock nets have no driver.
+proc partition_lockup_net {partition chain} {
+  set name "${partition}_lockup_clock_[expr {$chain / $::lockup_clock_fanout}]"
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+  }
+  return $net
+}
+
+# each such latch and its tie cell beside the scan input that it drives,
+# again once placement has spread the rest
+proc place_partition_lockups {} {
+  foreach net [$::block getNets] {
+    if {![regexp {^(.+)_lockup_clock_\d+$} [$net getName] -> partition]} {
+      continue
+    }
+    set top [[[$::block findInst $partition] getBBox] yMax]
+    foreach iterm [$net getITerms] {
+      set latch [$iterm getInst]
+      set pin_box ""
+      foreach sink [[[$latch findITerm Q] getNet] getITerms] {
+        if {[[$sink getInst] getName] eq $partition} {
+          set pin_box [$sink getBBox]
+        }
+      }
+      if {$pin_box eq ""} {
+        error "[$latch getName] drives no pin of $partition"
+      }
+      foreach cell [list $latch [$::block findInst "[$latch getName]_tie"]] {
+        $cell setLocation [$pin_box xMin] [expr {$top + [dbu 4.0]}]
+        $cell setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 proc partition_pin_net {inst_name pin} {
   set iterm [[$::block findInst $inst_name] findITerm $pin]
   set net [$iterm getNet]
@@ -233,7 +273,11 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   # lockup latch before the first partition
   if {$previous_inst ne ""} {
     set latch [add_lockup "scan_lockup_${i}_[incr lockups]" $previous_inst]
-    [$latch findITerm GATE_N] connect $previous_root
+    if {[info exists partition_lockup_cell]} {
+      [$latch findITerm GATE_N] connect [partition_lockup_net [lindex $partitions 0] $i]
+    } else {
+      [$latch findITerm GATE_N] connect $previous_root
+    }
     set previous_net [output_net $latch Q]
     lappend elements "lockup:[$latch getName]"
   }

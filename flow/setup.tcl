@@ -4,6 +4,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level.cfg.tcl
 file mkdir $build
 
+# a level's own thread count, since placement and repair differ between counts
+if {[info exists layout_threads]} {
+  set_thread_count $layout_threads
+}
+
 set corner slow
 if {[info exists ::env(DGM_CORNER)]} {
   set corner $::env(DGM_CORNER)
