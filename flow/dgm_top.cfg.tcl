@@ -245,4 +245,19 @@ if {[info exists ::env(DGM_OUTLINE)] && $::env(DGM_OUTLINE) eq "column"} {
   # With them 4 and 8 threads gave the same placement and clock tree
   # (runs/026); the column is laid out at 4, its count in t9.
   set layout_threads 4
+  # In the scan modes the configuration master's registers stand 0.19 ns
+  # (slow) and 0.23 ns (fast) after the bridge's request registers on tck,
+  # 0.40 ns at the worst pair, and sign-off read hold on that crossing
+  # 0.15 ns below the ECO stage (-0.081 ns against +0.070 ns at the fast
+  # corner, runs/025, t9). The ECO keeps that much more in hand there. A
+  # tree that clocked the request registers 0.3 ns later instead set off
+  # hold repair on global routes over the whole top (1.97% hold cells,
+  # runs/026).
+  set clock_hold_uncertainty 0.05
+  set eco_hold_extra {u_cfg_master.data*/CLK 0.15 u_cfg_master.address*/CLK 0.15}
+  # Sign-off read the i/o registers' midpoint 0.155 ns earlier than the
+  # clock tree stage did (inputs 0.47 ns early, outputs 0.11 ns late at the
+  # slow corner against 0.335 and 0.286), so the alignment aims that much
+  # late.
+  set io_align_target 0.15
 }

@@ -12,6 +12,23 @@ save_stage 7_eco
 extract_parasitics -ext_model_file $rc_rules -for_timing
 stage_report 7_eco_before
 
+# Registers whose hold sign-off reads below this extraction by a measured
+# amount keep that much more in hand (eco_hold_extra: clock pins and ns),
+# through their clock pins' hold uncertainty.
+set extra_pins {}
+if {[info exists eco_hold_extra]} {
+  foreach {pattern extra} $eco_hold_extra {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      error "eco_hold_extra: no pin matches $pattern"
+    }
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $extra}] $pins
+    lappend extra_pins {*}$pins
+    puts "eco: [llength $pins] clock pins of $pattern keep $extra ns more hold slack"
+  }
+  report_checks -path_delay min -to [get_cells -of_objects [lindex $extra_pins 0]] -format full_clock_expanded
+}
+
 # Sign-off times the slow corner with the extraction's maximum RC, which the
 # nominal extraction here does not give; a level may keep that much setup
 # slack in hand.
@@ -97,6 +114,9 @@ if {$misses == 0} {
   check_antennas -report_file $build/reports/7_eco_antenna.rpt
   save_stage 7_eco
   extract_parasitics -ext_model_file $rc_rules -for_timing
+  if {[llength $extra_pins]} {
+    unset_clock_uncertainty -hold $extra_pins
+  }
   stage_report 7_eco
   note_drc 7_eco $build/reports/7_eco_drc.rpt
 }
