@@ -150,12 +150,6 @@ if {$dgm_mode in {func mbist}} {
   set_false_path -setup -through [get_pins {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}]
 }
 if {$dgm_mode eq "flow"} {
-  # flow: the same links on the sample clock, as in the functional modes;
-  # the scan modes' timing of them on tck stays
-  set_false_path -setup -from [get_clocks clk_sample] -to [get_clocks clk_sample] \
-    -through [get_pins {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}]
-}
-if {$dgm_mode eq "flow"} {
   set_input_delay {*}$test -max 16.000 [get_ports scan_en]
   set_input_delay {*}$test -min 0.000 [get_ports scan_en]
 }

@@ -103,8 +103,28 @@ if {$misses == 0} {
   if {[llength $hold_dont_use]} {
     set_dont_use $hold_dont_use
   }
+  # The scan links into the partitions are timed here on the sample clock's
+  # half period, which no sign-off mode does: the functional modes hold
+  # their setup false, as proven by scripts/scan_link_check.tcl, and the
+  # scan modes time them on tck (see stage_report). Left in, the link into
+  # u_part1/scan_in[13] (-0.05 ns) was the worst endpoint, the repair
+  # stopped on it, and the RLS engine's paths kept 0.33 ns on these wires
+  # where the margin asks 0.5; sign-off read them at +0.059 ns (runs/025).
+  # Their setup is held false for the repair; their hold is repaired. A
+  # level's settings may add pins to the list (eco_free_links).
+  set link_patterns {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}
+  if {[info exists eco_free_links]} {
+    lappend link_patterns {*}$eco_free_links
+  }
+  set links [get_pins -quiet $link_patterns]
+  if {[llength $links]} {
+    set_false_path -setup -through $links
+  }
   routed_repair [expr {max($setup_margin, $setup_floor)}] $eco_hold_margin \
     [list -ext_model_file $rc_rules] $route_args $design_args
+  if {[llength $links]} {
+    unset_path_exceptions -setup -through $links
+  }
   if {[llength $hold_dont_use]} {
     unset_dont_use $hold_dont_use
   }

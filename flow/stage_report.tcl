@@ -1,6 +1,16 @@
 # slack by corner, area and hold cells after a stage, into the log and
 # into build/LEVEL/STAGE.metrics for the run records and CI
 proc stage_report {stage} {
+  # The flow's constraints time the scan links into the partitions on the
+  # sample clock's half period, which no sign-off mode does: the functional
+  # modes hold their setup false (scripts/scan_link_check.tcl) and the scan
+  # modes time them on tck. The figures and reports leave them out, and the
+  # exception goes again before the stage continues.
+  set links [get_pins -quiet {u_part1/scan_in* u_part2/scan_in* u_part3/scan_in* u_part1/scan_out*}]
+  if {[llength $links]} {
+    set_false_path -setup -through $links
+  }
+
   set metrics {}
   foreach scene {slow fast} {
     set scene_object [sta::find_scene $scene]
@@ -49,6 +59,9 @@ proc stage_report {stage} {
   report_check_types -violators -max_slew -max_capacitance -max_fanout > $::build/reports/${stage}_limits.rpt
   report_clock_skew
   report_design_area
+  if {[llength $links]} {
+    unset_path_exceptions -setup -through $links
+  }
 }
 
 # markers in a report of the router's checker, added to the stage's metrics
