@@ -240,15 +240,53 @@ These changes cannot be seen at the top's pins:
   error term,
 - a window read granted during a memory test, because the window answers 0 in
   the cycle of the request and the late second answer meets no request,
-- pair_offset loading every cycle, because the RLS engine registers it only in
+- pair_offset loading every cycle, because the RLS engine uses it only from
   the cycle in which pair_ack is 1,
-- cmd_addr of the partition's command register loading every cycle, and
-  gain_req repeating after its grant, because the config master changes
-  cfg_addr only at the start of its next transfer, long after the partition
-  has answered, and the repeated reads end after the command,
+- cmd_addr of the partition's command register loading every cycle, because
+  the config master changes cfg_addr only at the start of its next transfer,
+  long after the partition has answered,
+- gain_req repeating after its grant, because the repeated reads end after the
+  command unless bist_hold reaches the partition exactly two cycles after the
+  cfg_req of a gain-table read. The command then ends a cycle early with 0.
+  At the top's pins a read that meets the start of a memory test may return
+  either the entry or 0, so the shifted boundary does not show,
 - the first stage of the partition's reset synchronizer stuck at 1, which
   releases the partition one sample cycle early, at a time when no config
   request, pair request or enabled sample can reach it.
+
+The clear of the fail flags at the start of a test of u_part3 was also run
+against the whole top-level testbench (every run of both testbenches), with
+the value of every top-level output recorded at each change. The traces
+matched those of the unchanged RTL.
+
+The last four changes are in dgm_part, and its own pins do show them. The
+pin-level partition testbench (tests/unit/part/tb_dgm_part_pins.sv, run by
+make -C tests/unit/part pins) drives dgm_part alone, looks only at its ports,
+and checks these cases of the Interface document:
+
+======================== ============================================ =================
+change                   check                                        section
+======================== ============================================ =================
+cmd_addr loading every   a gain-table read held off for one cycle by  Config bus,
+cycle                    a dropped write-back, with cfg_addr naming   Latencies
+                         another entry from the next cycle on,
+                         returns the first entry after 6 cycles
+gain_req repeating after bist_hold rising 0 to 4 cycles after the     Memory test,
+its grant                cfg_req of a gain-table read gives 0 after   Latencies
+                         3 cycles or the entry after 5 (the change
+                         gives 0 after 4)
+pair_offset loading      outside an answer pair_fresh is 0 and the    Pair delivery
+every cycle              other pair outputs hold while WORK writes
+                         change the working values
+reset synchronizer       no answer to a request in the first or       Reset
+stage 1 stuck at 1       second cycle of rst_sample_n high, and an
+                         answer after 3 cycles in the third
+======================== ============================================ =================
+
+Each check failed on its change in the sign-off's mutated netlist and passes
+on the RTL. The partition's sign-off runs this testbench as a second bench
+(signoff/dgm_part.toml), where it catches all four; a release counts the
+top-level testbench alone, so the four stay survivors in a release run.
 
 Not checked
 -----------

@@ -143,3 +143,12 @@ reason = "held at one value in each mode"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another or leaves a partition"
+
+# The partition's own pins show four changes that the top never makes
+# visible (a held command address, a repeated table read, pair outputs
+# between answers, the reset release); this bench drives dgm_part alone and
+# checks them (Verification, Mutants).
+[[extra_bench]]
+top = "tb_dgm_part_pins"
+files = ["tests/unit/part/tb_dgm_part_pins.sv"]
+plusargs = ["+test=pins"]
