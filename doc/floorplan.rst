@@ -81,10 +81,12 @@ was laid out in eight arrangements (runs/023, built with ``make
 TOP_OUTLINE=column``). The RLS engine places 588,000 um2 of cells, so a
 column of about 290 um holds only half of it and the rest loads a north
 strip of 200 um past 80% of its tracks at 2.5:1. At 2.40:1 the cuts stay
-under 80%; a later trial of that arrangement (t9, runs/025) routed clean and
-met setup at sign-off's parasitics, but missed hold in the scan modes and
-clk_sample's port skew, and placed so only at 4 threads, so the signed-off
-outline stays the one described here.
+under 80%, and the layouts of that arrangement route clean (t9, runs/025;
+t13, runs/026). With the lockup latches ahead of u_part0 on their own clock
+beside its scan inputs, hold and clk_sample's port skew are met there, but
+the RLS engine, placed freely over the north strip and the column, has nets
+of about a millimetre that sign-off reads up to 0.445 ns short of the
+clock, so the signed-off outline stays the one described here.
 
 The south edge carries each partition's data pins, channel by channel in the
 order above from west to east, centred below the channel west of that
@@ -379,6 +381,10 @@ with a lockup latch at every change of clock tree. The tck, clk_fabric and
 clk_sample registers count as separate trees, although test mode puts tck on
 all of them. The TAP's 75 registers, clocked straight from the tck pin, go
 back to their plain flops and stay out of the chains (see the test document).
+In the column outline the latches ahead of u_part0 stand beside its scan
+inputs and take u_part0's own clock, from two buffers beside its clock pin
+that hang on the net of that pin, eight latches each; in the row they hang
+on the tree of the last register of their first segment.
 
 In the scan modes tck reaches the I/O registers, the north strip and the
 partitions through the sample clock muxes, the fabric registers through the

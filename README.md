@@ -24,9 +24,11 @@ Metal1 to Metal5 is drawn dim grey.
 
 Not signed off in this release, and listed in signoff/pending and under
 Open items: the top's outline is 2.20:1 against about 2.5:1. Column
-outlines between u_part1 and u_part2 were laid out (runs/023, runs/025);
-the best, at 2.40:1, routes clean and meets setup at sign-off's parasitics
-but misses hold in the scan modes and clk_sample's port skew.
+outlines between u_part1 and u_part2 were laid out (runs/023, runs/025,
+runs/026). At 2.40:1 the lockup, scan-mode hold and port skew misses of
+the first such layout are mended, but sign-off reads the RLS engine's
+nets of about a millimetre up to 0.445 ns short of the clock there, so the
+released outline stays the 2.20:1 row.
 
 Release 1.1.2 is cut from the build of one `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of 05b02ef, placed beside the
@@ -48,7 +50,13 @@ signoff run bit for bit), runs/, doc/, signoff/pending, the layout picture
 and this file. The hand-off manifests' SHA-256 are a3d275de…8952
 (dgm_part/manifest.txt) and f6a15897…660c (dgm_top/manifest.txt), in full
 in runs/025_make_signoff.txt; both name 05b02ef without uncommitted
-changes. Release 1.1.1 was b4604b7 (runs/024), release 1.1 9b9284e
+changes. Later commits add the column outline's settings (runs/026), the
+partition's pin-level bench as a second bench of its sign-off and the
+records; a `make final-top` from a clean build of 7ee5d87 gives both
+levels' final DEFs of release 1.1.2 bit for bit, and the partition's
+sign-off with the new bench passed its bench, coverage, mutants and gatesim
+checks (runs/026). No make signoff was run on these later commits.
+Release 1.1.1 was b4604b7 (runs/024), release 1.1 9b9284e
 (runs/022) and release 1.0 2268a0e (runs/021). The RTL is frozen at
 9b6520e, its last change. Figures name the run record in runs/ and the
 commit that produced them.
@@ -76,12 +84,13 @@ commit that produced them.
 | dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/025, 05b02ef |
 | merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/025, 05b02ef |
 | latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/025, 05b02ef |
-| equivalence, last netlist against RTL | proved | proved at both levels (sign-off equiv) | runs/025, 05b02ef |
+| equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 390 of 16,376 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/025, 05b02ef; runs/026 |
 | die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/025, 05b02ef |
-| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (the best, 2.40:1, misses scan-mode hold by 0.081 ns and clk_sample port skew by 0.011 ns at a sign-off preview) | runs/023, runs/025 |
+| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 a sign-off preview of t13 reads setup -0.445 ns in the RLS engine and -1.721 ns into scan_out[6], with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
 | cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/025, 05b02ef |
 | scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
+| mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/026 |
 | CI, clean clone | about 30 min | 18 min 9 s | 355e7d2 |
 
 ## Building and testing
@@ -120,12 +129,10 @@ build/steps. `make signoff SIGNOFF_ARGS=--record` writes each run's figures
 into runs/signoff.csv instead of comparing them. Run it from a clone beside
 the project's checkout, so that the lock check finds the locked limits.
 `make cut-table` counts the nets across the routing cuts of the placed top
-against the tracks left there (runs/015). `make TOP_OUTLINE=column` lays the
-top out in the column outline of runs/023 and runs/025 instead of the
-signed-off one. Its trial t9 was built with the partition at the pinned
-thread count (`make final-part views-part`) and then `make
-TOP_OUTLINE=column FLOW_THREADS=4 final-top`; at the pinned 8 threads the
-top stops at the route stage's floor.
+against the tracks left there (runs/015). `make TOP_OUTLINE=column final-top` lays
+the top out in the column outline of runs/023 to runs/026 instead of the
+signed-off one; its settings pin the layout's thread count at 4, and 4 and
+8 threads gave it the same placement and clock tree (runs/026).
 
 The project needs the machine's `signoff` command (the sign-off), and the
 synthesis, layout and simulation tools named in tools/README.rst, with the
@@ -183,15 +190,17 @@ signoff/pending lists each miss with its figure and cause. The rest:
   column of about 290 um between u_part1 and u_part2 holds only half of
   it: at 2.5:1 the rest loads the 200 um north strip past 80% of its tracks
   in every arrangement tried (runs/023). At 2.40:1 with the engine placed
-  freely (t9, runs/025) the top routes clean and a sign-off preview read
-  setup +0.037 ns, but hold in the scan modes misses by 0.081 ns (the
-  bridge into the configuration master, whose leaf of the sample tree is
-  0.40 ns after the bridge's fabric leaf on tck) and clk_sample's port skew
-  is 0.511 ns against 0.5; it placed so only at 4 threads, while at the
-  pinned 8 the lockup latches ahead of u_part0 hung 2.4 ns after its clock
-  pin and the route stage's floor stopped it. The rest of sign-off was not
-  run on it, and the sign-off configuration would also need u_part2's scan
-  inputs held with u_part0's, since the column's chain segments drive them.
+  freely (runs/026) the lockup latches ahead of u_part0 now take its own
+  clock beside its scan inputs (links +1.55 ns), the ECO keeps 0.15 ns more
+  hold in hand at the configuration master's registers, and the i/o
+  alignment aims 0.15 ns late (port skew 0.365 ns), so hold passes in every
+  mode. A sign-off preview of that layout (t13) reads setup at -0.445 ns on
+  the engine's nets of about a millimetre (u_rls.u_mult_c.partial_high[1]
+  into c_a_q[3], where the flow reads -0.015 ns) and -1.721 ns from the
+  register that ends chain 6 into scan_out[6], which the flow times on tck
+  only. Two further layouts stopped at global route (t14) and at the route
+  stage's floor (t15). Drop, DRC, LVS and the own checks were not run on
+  the column.
 - The top's worst setup paths at sign-off are long one-drive nets of the
   RLS engine's pair registers (+0.165 ns) and the lockup links into
   u_part0's scan inputs (+0.178 ns). The ECO stage reads the lockup link
@@ -205,6 +214,9 @@ signoff/pending lists each miss with its figure and cause. The rest:
   sample clock's half period, which no sign-off mode does; the flow's
   clock tree and route stages still repair them, while the stage figures,
   the route stage's floor and the ECO stage's repair leave them out.
+  Holding them false in the flow's constraints moved the row's layout and
+  sign-off's preview then read setup -0.058 ns, so it was reverted
+  (runs/026).
 - A register stage for the partitions' configuration answers was tried and
   not landed: on that netlist the north clock tree came out 1.2 ns longer
   and sign-off missed setup by 0.40 ns in the RLS engine, for a cause not
@@ -214,5 +226,8 @@ signoff/pending lists each miss with its figure and cause. The rest:
 - At this size the top's DRC leaves out the kit's extra rules, as a release
   does; the partition's runs take them in.
 - Mutants that no pin can show stay survivors: the clear of the memory
-  test's fail flags, and at seed 2 three more (Verification,
-  Mutants).
+  test's fail flags at the top (traced at every output change over every
+  run of both testbenches, with no difference), and at seed 2 three more
+  (Verification, Mutants). Four partition mutants that the top never
+  shows are caught by the partition's pin-level bench, which a release
+  does not count (runs/026).
