@@ -174,6 +174,14 @@ scan output at its far end, on buf_1 and buf_2 cells, because the flow
 times the scan outputs on tck (24 ns) and not against the functional
 modes' bound of one sample period. In t9 the same bound read +1.06 ns.
 
+Sign-off's static drop at the peak workload (``--only ir``, with release
+1.1.2's partition report for the partitions' power) fails on t13: VDD
+1.288% (15.4 mV at clk_io_delay_f_5, 1958.92 / 320.85 um) and VSS 1.183%
+(14.2 mV at clkbuf_16_51_0_clk_sample_north, 2142.00 / 294.45 um) against
+1.0%. Both are at the column's foot, about 1.4 mm from the taps on the
+north edge, where the i/o clock's delay buffers and the sample tree's
+leaves stand; the row outline reads 0.409% / 0.507% (runs/025).
+
 Every arrangement so far moves the engine's long nets (t9 +0.037 ns, t13
 -0.445 ns, t15 stopped at route), so the margin is left to the placement
 of 588,000 um2 of free logic. The row outline (release 1.1.2) stays the
@@ -182,11 +190,18 @@ released one; signoff/pending keeps the outline row with these figures.
 Row outline at the landed commit
 --------------------------------
 
-With 870525d reverted, ``make final-top`` from a clean build of 7ee5d87
-gives both levels' final DEFs of release 1.1.2 bit for bit (SHA-256 of the
-top's d936f1e2...2c2b, the partition's b2c24119...b5db, as in the make
-signoff run of runs/025), so release 1.1.2's sign-off results stand for the
-layout that the landed commit builds. No new make signoff was run.
+With 870525d reverted, the make signoff of f04f56d from a clean clone
+(026_make_signoff.txt) builds both levels' final DEFs of release 1.1.2 bit
+for bit (SHA-256 of the top's 069175cd...68d8, the partition's
+b2c24119...b5db, as in the make signoff run of runs/025).
+
+That run ended "every level and check passed" in 7,083 s: dgm_part SIGNOFF
+PASS (29 checks, with the pin-level bench as its second bench) and dgm_top
+SIGNOFF PASS (30 checks, setup +0.165 ns, hold +0.006 ns, 190.08 mW), with
+every own check passing; its figures equal those of runs/025
+(runs/signoff.csv is unchanged). No release run was made on it. .ci/run
+on a clean clone of f04f56d with an empty HOME ended "make ci passed" in
+19 min 12 s.
 
 Surviving mutants
 -----------------

@@ -272,11 +272,11 @@ last recorded sign-off run.
      - 05b02ef; t9 a07602f
    * - 026 column closure t13 to t15; row trials r1, r2; mutants and equivalence
      - dgm_top
-     - t13 routed clean, sign-off preview setup -0.445, hold +0.016; t14 stopped at global route; t15 stopped at the route floor; r1, r2 previews setup -0.058, -0.080
+     - t13 routed clean, sign-off preview setup -0.445, hold +0.016, drop 1.288%; t14 stopped at global route; t15 stopped at the route floor; r1, r2 previews setup -0.058, -0.080; make signoff at f04f56d (row, release 1.1.2's layout): every level and check passed
      - -0.445 (t13, sign-off preview)
      - .
      - +0.016 (t13)
      - t13 none short; t14 554 edges short
      - 0 (t13, router)
      - 756,039 (t13 with the hold margin)
-     - 1062543, 9ddfc56 (t13); 870525d (r1); 7ee5d87 (row as release 1.1.2)
+     - 1062543, 9ddfc56 (t13); 870525d (r1); f04f56d (make signoff)

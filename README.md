@@ -27,7 +27,8 @@ Open items: the top's outline is 2.20:1 against about 2.5:1. Column
 outlines between u_part1 and u_part2 were laid out (runs/023, runs/025,
 runs/026). At 2.40:1 the lockup, scan-mode hold and port skew misses of
 the first such layout are mended, but sign-off reads the RLS engine's
-nets of about a millimetre up to 0.445 ns short of the clock there, so the
+nets of about a millimetre up to 0.445 ns short of the clock there and
+its static drop at 1.29% against 1.0% at the column's foot, so the
 released outline stays the 2.20:1 row.
 
 Release 1.1.2 is cut from the build of one `make signoff
@@ -52,10 +53,12 @@ and this file. The hand-off manifests' SHA-256 are a3d275de…8952
 in runs/025_make_signoff.txt; both name 05b02ef without uncommitted
 changes. Later commits add the column outline's settings (runs/026), the
 partition's pin-level bench as a second bench of its sign-off and the
-records; a `make final-top` from a clean build of 7ee5d87 gives both
-levels' final DEFs of release 1.1.2 bit for bit, and the partition's
-sign-off with the new bench passed its bench, coverage, mutants and gatesim
-checks (runs/026). No make signoff was run on these later commits.
+records. One `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+f04f56d beside the checkout rebuilt both levels' final DEFs of release
+1.1.2 bit for bit and ended "every level and check passed" in 7,083 s:
+dgm_part SIGNOFF PASS (29 checks, the pin-level bench included) and dgm_top
+SIGNOFF PASS (30 checks), with the same figures (runs/026,
+026_make_signoff.txt). No release run was made on it.
 Release 1.1.1 was b4604b7 (runs/024), release 1.1 9b9284e
 (runs/022) and release 1.0 2268a0e (runs/021). The RTL is frozen at
 9b6520e, its last change. Figures name the run record in runs/ and the
@@ -65,7 +68,7 @@ commit that produced them.
 |---|---|---|---|
 | dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 57 min) | runs/025, 05b02ef |
 | dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 66 min) | runs/025, 05b02ef |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,136 s | runs/025, 05b02ef |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,136 s; the same layouts and figures in 7,083 s at f04f56d | runs/025, 05b02ef; runs/026, f04f56d |
 | dgm_top setup / hold slack, sign-off | at least 0 | +0.165 / +0.006 ns (release 1.1.1: +0.059 / +0.007 ns) | runs/025, 05b02ef |
 | dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/025, 05b02ef |
 | partition view against flat timing, every pin | optimistic by 20 ps at most | +0.010 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the partition and its views are unchanged since | runs/024_view_compare.txt, 63e7a5d on the 5e2ded1 build |
@@ -86,12 +89,12 @@ commit that produced them.
 | latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/025, 05b02ef |
 | equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 390 of 16,376 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/025, 05b02ef; runs/026 |
 | die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/025, 05b02ef |
-| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 a sign-off preview of t13 reads setup -0.445 ns in the RLS engine and -1.721 ns into scan_out[6], with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
+| outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 sign-off on t13 reads setup -0.445 ns in the RLS engine, -1.721 ns into scan_out[6] and static drop 1.288% / 1.183%, with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
 | cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/025, 05b02ef |
 | scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
 | mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/026 |
-| CI, clean clone | about 30 min | 18 min 9 s | 355e7d2 |
+| CI, clean clone | about 30 min | 19 min 12 s (355e7d2: 18 min 9 s) | f04f56d |
 
 ## Building and testing
 
@@ -108,8 +111,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of 355e7d2 passed .ci/run with an empty HOME in 18 min 9 s (a07602f,
-beside a sign-off release run, in 21 min 11 s).
+clone of f04f56d passed .ci/run with an empty HOME in 19 min 12 s, beside a
+make signoff run (355e7d2: 18 min 9 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
@@ -198,9 +201,10 @@ signoff/pending lists each miss with its figure and cause. The rest:
   the engine's nets of about a millimetre (u_rls.u_mult_c.partial_high[1]
   into c_a_q[3], where the flow reads -0.015 ns) and -1.721 ns from the
   register that ends chain 6 into scan_out[6], which the flow times on tck
-  only. Two further layouts stopped at global route (t14) and at the route
-  stage's floor (t15). Drop, DRC, LVS and the own checks were not run on
-  the column.
+  only. Its static drop at the peak workload is 1.288% (VDD) and 1.183%
+  (VSS) against 1.0%, at the column's foot 1.4 mm from the taps. Two
+  further layouts stopped at global route (t14) and at the route stage's
+  floor (t15). DRC, LVS and the own checks were not run on the column.
 - The top's worst setup paths at sign-off are long one-drive nets of the
   RLS engine's pair registers (+0.165 ns) and the lockup links into
   u_part0's scan inputs (+0.178 ns). The ECO stage reads the lockup link
