@@ -29,7 +29,9 @@ working gain and offset of both channels from the new row.
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-Channel 0 starts at 0x040 and channel 1 at 0x080.
+Channel 0 starts at 0x040 and channel 1 at 0x080. At CHANNELS = 1 the channel 1
+registers and window 1 read as 0 and ignore writes, and the channel 1 entries
+of the gain table are plain storage.
 
 ====== =========== ======= ====== ====== ==================================================
 offset name        bits    access reset  function
@@ -57,7 +59,8 @@ A write of CTRL with bit 0 set starts a coefficient load and a gain reload of
 the channel, also when the channel is already enabled. The datapath is enabled
 (CTRL bit 1) on the sample on which that load takes effect, so a channel always
 starts with the coefficient set of its phase. A write with bit 0 clear stops the
-datapath in the next cycle.
+datapath in the next cycle. A load that lands after such a write leaves the
+datapath stopped.
 
 Every write of DELAY_PHASE starts a coefficient load. The integer delay and the
 phase always change together.
@@ -117,7 +120,7 @@ bits    content
 
 The newest pair is at row (write pointer - 1) mod 256. The register port reads a
 window only while its freeze bit is set, so the two SRAM ports never meet on one
-row. Contents have no reset.
+row. Writes to a window are acknowledged and ignored. Contents have no reset.
 
 Loads and reloads
 ~~~~~~~~~~~~~~~~~
@@ -152,7 +155,8 @@ The coefficient-table port serves, in each cycle: a pending load of channel 0,
 else a pending load of channel 1, else the register port. The gain-table port
 serves: a write-back, else the pending reloads (all channels in one read), else
 the register port. A cycle with wb_valid set also holds the register port off
-when the write-back is dropped.
+when the write-back is dropped. A dropped write-back does not hold off the
+pending reloads.
 
 Write-back
 ~~~~~~~~~~
@@ -191,8 +195,10 @@ Memory test
 While bist_hold is set (from the cycle after it is on the pins), no functional
 access reaches any SRAM: loads and reloads stay pending and run after bist_hold
 is cleared, write-backs are dropped, pairs are not written, and pair requests are
-answered with pair_fresh = 0. bist_en drives BIST_EN of all four macros one
-cycle after the pins.
+answered with pair_fresh = 0. A table request that finds bist_hold set in the
+cycle in which it executes, 2 cycles after its cfg_req, or in a later cycle in
+which it waits for the port, is acknowledged without effect. bist_en drives
+BIST_EN of all four macros one cycle after the pins.
 
 A read with bist_check set is compared against bist_data replicated over the
 word. A mismatch sets the SRAM's bit of bist_fail (bit 0 coefficient table, 1
@@ -250,8 +256,9 @@ pending or in flight
 register read of a window that is not frozen     returns 0, the SRAM is not read
 register read of a frozen window and a pair      the pair read goes first, the register read
 request for that channel in the same cycle       takes the next free cycle
-pair written and pair request in the same cycle  the answer carries the pair that was newest
-                                                 before, and the new pair stays fresh
+pair written (pair_valid of the channel) in the  the answer carries the pair that was newest
+cycle in which a request looks at the window,    before, and the new pair stays fresh
+q + 1
 pair produced while the window is frozen         lost; pair delivery goes on from the window
 fresh answer clearing the reload flag at the     the flag stays set
 edge at which it is set

@@ -18,11 +18,14 @@ ahb_htrans[1] are 1 (NONSEQ or SEQ). It serves one transfer at a time and holds
 ahb_hreadyout low until the sample side has finished. IDLE and BUSY beats, and
 cycles without ahb_hsel, get a zero-wait OKAY. ahb_hburst, ahb_hprot and
 ahb_hmastlock are ignored, so every beat of a burst is a transfer of its own.
-ahb_hwdata is taken in the first cycle of the data phase. ahb_hrdata is valid in
-the last cycle of a read and has no meaning after a write.
+ahb_hwdata is taken during the data phase, which the master holds stable until
+the transfer ends. ahb_hrdata is valid in the last cycle of a read and has no
+meaning after a write.
 
 ====================================== ============================================
-transfer                               cycles from the address phase to the end
+transfer                               clk_fabric cycles from the address-phase
+                                       cycle to the last data-phase cycle, both
+                                       counted
 ====================================== ============================================
 top register                           10
 seed table or trace                    11 to 14
@@ -218,8 +221,8 @@ domain is in reset ends with ERROR and has no effect. The slave sees the
 release at most 8 clk_fabric cycles after rst_sample_n rises (3 sample cycles
 through the sample synchronizer, 3 fabric cycles into the fabric half, 2 more
 for the status). A transfer whose address phase starts earlier may end with
-ERROR, without effect. One that starts 8 or more cycles after rst_sample_n rises
-is served normally.
+ERROR, without effect. A transfer whose address phase begins at the eighth rising
+edge of clk_fabric after rst_sample_n rises, or later, is served normally.
 
 A partition synchronizes the top's sample reset again and leaves reset two
 sample cycles after the top. No config request can reach it earlier, because

@@ -75,7 +75,8 @@ The start bit is a level, start_request. A test starts when it changes from 0
 to 1, with the controllers whose select bits are set. The select bits are
 written only together with start = 1. A status read shifts in zeros and so
 clears start_request, ready for the next test. A write with start = 1 while
-start_request is already 1 starts nothing.
+start_request is already 1 starts nothing. A start with no select bit set
+starts no test and leaves tables_invalid and halt as they are.
 
 ====== ============ ==============================================
 bit    controller   SRAMs tested
@@ -159,7 +160,8 @@ Sequence
 ~~~~~~~~
 
 Cycles are counted at the controller's outputs from the first cycle with
-bist_hold = 1.
+bist_hold = 1. Cycle 0 is the cycle after mbist_start, and halt is 1 from that
+cycle.
 
 ============= ========= ==========================================================
 cycles        phase     outputs
@@ -246,7 +248,8 @@ Resets
 A TAP reset (trst_n low for at least one TCK period) puts the TAP in
 Test-Logic-Reset with IDCODE selected and start_request at 0. It does not stop
 a test that is running, and it starts none. The status is read again through
-the synchronizers after the reset.
+the synchronizers after the reset. Test-Logic-Reset reached through TMS leaves
+start_request as it is.
 
 A sample-domain reset stops every controller at once: bist_en and bist_hold
 fall with the reset, and done and fail are cleared. The SRAMs then hold
