@@ -114,10 +114,14 @@ set clock_trunk_pattern clk_trunk_*
 # they left the i/o registers 0.66 ns (slow) and 0.33 ns (fast) ahead of the
 # top's mean (runs/021, clock arrival table of the runs/020 layout). The
 # clock tree stage puts delay buffers at the mux's sample clock input until
-# the i/o registers stand at the mean, on the sample clock alone.
+# the i/o registers stand at the mean, on the sample clock alone. Sign-off
+# reads their midpoint about 0.15 ns earlier against the mean than the clock
+# tree stage does, because the wires of the large trees add more delay in
+# its extraction (row, runs/027: inputs 0.551 ns early against 0.248;
+# column, runs/026: 0.47 against 0.335), so the alignment aims that much late.
 set io_align_clock clk_sample
 set io_align_step 0.1
-set io_align_target 0.0
+set io_align_target 0.15
 set io_align_rounds 3
 set io_align_tolerance 0.05
 # The ADC inputs' capture and the merged outputs' launch each needed about
@@ -255,9 +259,4 @@ if {[info exists ::env(DGM_OUTLINE)] && $::env(DGM_OUTLINE) eq "column"} {
   # runs/026).
   set clock_hold_uncertainty 0.05
   set eco_hold_extra {u_cfg_master.data*/CLK 0.15 u_cfg_master.address*/CLK 0.15}
-  # Sign-off read the i/o registers' midpoint 0.155 ns earlier than the
-  # clock tree stage did (inputs 0.47 ns early, outputs 0.11 ns late at the
-  # slow corner against 0.335 and 0.286), so the alignment aims that much
-  # late.
-  set io_align_target 0.15
 }
