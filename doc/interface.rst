@@ -133,7 +133,7 @@ Pair delivery
 The RLS engine asks for channel pair_chan with a pulse on pair_req. Exactly four
 cycles later the partition pulses pair_ack with the newest pair that the engine
 has not taken yet (pair_fresh = 1), or with pair_fresh = 0 if there is none. The
-pair is consumed by the answer. pair_gain, pair_offset, pair_tag and pair_reload
+pair is consumed by the answer, and a memory test drops it. pair_gain, pair_offset, pair_tag and pair_reload
 are the channel's working values in the cycle of the answer. pair_reload is set by
 every change of the working gain or offset (reload or software write) and
 cleared when an answer with pair_fresh = 1 carries it; a set in the same cycle

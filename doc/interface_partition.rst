@@ -178,7 +178,9 @@ Pair delivery
 
 A request on the pins in cycle q looks at the channel's window in cycle q + 1.
 The pair is fresh if a pair has been written since the last fresh answer for
-that channel and bist_hold is not set. The answer is on the pins in cycle
+that channel and since the last cycle with bist_hold set, and bist_hold is not
+set. So a memory test drops the unconsumed pairs, whose window rows it
+overwrites. The answer is on the pins in cycle
 q + 4. pair_hg and pair_lg are 0 when pair_fresh is 0. pair_gain, pair_offset,
 pair_tag and pair_reload are the channel's values in cycle q + 3, the last cycle
 before the answer. A request for a channel that the partition does not have
@@ -187,7 +189,8 @@ answer, and the other pair outputs hold their values until the next answer.
 
 A fresh answer that carries a set reload flag clears the flag at the edge that
 starts cycle q + 4. If a reload or a software write of WORK changes the working
-values at the same edge, the flag stays set.
+values at the same edge, the flag stays set. The RLS engine keeps such a reload
+until it has loaded the channel, also when it abandons the answer's update.
 
 Memory test
 ~~~~~~~~~~~
@@ -267,8 +270,8 @@ cfg write of a register during bist_hold         takes effect; loads and reloads
 table write during bist_hold                     acknowledged without effect; a coefficient low
                                                  word still goes into the holding register
 table or window read during bist_hold            returns 0
-write-back or pair request during bist_hold      write-back dropped; pair_fresh = 0, nothing
-                                                 consumed
+write-back or pair request during bist_hold      write-back dropped; pair_fresh = 0 (see Pair
+                                                 delivery)
 cfg_req before the previous cfg_ack              not allowed
 ================================================ ================================================
 

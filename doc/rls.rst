@@ -168,8 +168,8 @@ answer                                       action
 pair_fresh = 0                               nothing: no state change, trace entry,
                                              write-back or count
 pair_fresh = 1, and pair_reload = 1, or      load: theta1 = pair_gain << 14,
-pair_tag differs from the state's tag, or    theta2 = pair_offset << 14 (signed),
-loaded = 0                                   p11 = p22 = P0, p12 = 0, tag = pair_tag,
+reload_pending = 1, or pair_tag differs      theta2 = pair_offset << 14 (signed),
+from the state's tag, or loaded = 0          p11 = p22 = P0, p12 = 0, tag = pair_tag,
                                              loaded = 1; no update with this pair
                                              and no write-back; a trace entry with
                                              bit 3 set
@@ -180,6 +180,13 @@ pair_fresh = 1 otherwise                     update as above; write-back if
 
 The gain and offset of a load's trace entry are the loaded pair_gain and
 pair_offset, which equal the written-back words of the loaded estimates.
+
+The partition clears its reload flag with the fresh answer that carries it, so
+the engine keeps the reload in a bit of its own for each channel,
+reload_pending. A fresh answer with pair_reload = 1 sets the bit in cycle 5,
+also when the engine stops in that cycle, and the state write of the channel's
+load clears it in cycle 30. An update that a stop abandons leaves the bit set,
+and the channel's next fresh answer is a load.
 
 Schedule
 --------
@@ -192,8 +199,9 @@ c mod CHANNELS. With CHANNELS = 1 the slots of channels 4 to 7 stay idle.
 Cycle 0 of a slot is the cycle in which pair_req of the partition is high at the
 engine's port. The answer is at the port in cycle 4 and is registered, so the
 update starts in cycle 5. The update is committed in cycle 28, where the
-write-back, the trace entry and update_count are decided, and the state of the
-channel is written in cycle 30, two cycles before the channel's next slot.
+write-back and the trace entry are decided. update_count and trace_pointer
+change at the edge that ends cycle 29, and the state of the channel is written
+in cycle 30, two cycles before the channel's next slot.
 Every update goes through the same pipeline, whose stages are four cycles long,
 so up to eight slots are in flight and every resource below is used at most once
 in each cycle of the four. A load passes through the pipeline unchanged and is
@@ -222,40 +230,41 @@ cycles of the four.
 A row names the values computed in that cycle, the state fields read, and the
 multiplications started.
 
-========= ============================================= ====================
-cycle     computed                                      multiplier started
-========= ============================================= ====================
+========= ================================================ ====================
+cycle     computed                                         multiplier started
+========= ================================================ ====================
 -1        pair_req and pair_chan registered
 0         pair_req at the port
 3         p11 read
 4         pair_ack at the port, p12, tag and loaded read
-5         answer registered, load decision, m sampled,  C: p11 * x
+5         answer registered, load decision, m sampled,     C: p11 * x
           p22 read
-6         a (step 1), theta1 read                       C: p12 * x
-7         b (step 1), theta2 read                       C: a * x
-8         d (step 3)                                    C: theta1 * x
+6         a (step 1), theta1 read                          C: p12 * x
+7         b (step 1), theta2 read                          C: a * x
+8         d (step 3)                                       C: theta1 * x
 9         e (step 2), dn and s (step 4)
 10        seed table address (step 5)
-12        seed in the output register                   N: dn * r0
+12        seed in the output register                      N: dn * r0
 13        t for r0 (step 6)
-14                                                      N: r0 * t
+14                                                         N: r0 * t
 15        r1
-17                                                      N: dn * r1
+17                                                         N: dn * r1
 18        t for r1
-19                                                      N: r1 * t
+19                                                         N: r1 * t
 20        r2
-22                                                      D: a * r2
-23        k1 (step 7), theta1 read                      D: b * r2
-24        k2, p11 and theta2 read                       D: k1 * e
-25        theta1' (step 8), p12 read                    D: k2 * e, E: k1 * a
-26        theta2', p11' (step 9), p22 read              E: k1 * b
-27        p12', p11'' (step 10)                         E: k2 * b
+22                                                         D: a * r2
+23        k1 (step 7), theta1 read                         D: b * r2
+24        k2, p11 and theta2 read                          D: k1 * e
+25        theta1' (step 8), p12 read                       D: k2 * e, E: k1 * a
+26        theta2', p11' (step 9), p22 read                 E: k1 * b
+27        p12', p11'' (step 10)                            E: k2 * b
 28        p22', p12'', commit, step 12, trace entry
           and write-back registered
 29        p22'', wb_valid at the port, trace SRAM
-          written
+          written, update_count and trace_pointer
+          stepped
 30        step 11, state written
-========= ============================================= ====================
+========= ================================================ ====================
 
 Multiplier N serves the first Newton-Raphson step of one update in two cycles
 of the four and the second step of the update before it in the other two.
@@ -273,7 +282,8 @@ The engine runs while rls_enable = 1, halt = 0 and bist_hold = 0. Otherwise it
 starts no slot, drives no pair_req and no write-back, and makes no access to
 either SRAM. An update in flight when the engine stops, up to and including
 cycle 28, is abandoned: it writes no state, trace entry or write-back, and its
-pair, already consumed by the partition, is lost. When the engine starts again,
+pair, already consumed by the partition, is lost. A reload that the pair carried
+stays in reload_pending. When the engine starts again,
 the first slot is the next one of the counter. The channel state is kept while
 the engine is halted, except for the state write of an update committed before
 the stop.

@@ -63,7 +63,9 @@ workload     all channels in overlap, engine updating every slot     throughput,
              with write-back on; every output and 220 trace entries  latency
              against the model; prints merged_msps and
              latency_cycles (the lag at which 24 outputs of every
-             channel fit the model)
+             channel fit the model); then 120 TRACE reads 0 to 7
+             cycles apart while every channel updates, each with
+             update_count modulo 256 equal to trace_pointer
 registers    reset values, read and write of every register, unused  R8
              bits, seed rows, coefficient holding register, gain
              entries, broadcast, tables_invalid clear, address-map
@@ -83,7 +85,11 @@ mbist        IDCODE, IR capture, BYPASS, an unassigned code, data    R1
              of the RLS controller alone, with seed and trace
              accesses answered with 0 while it runs and busy, done
              and fail in STATUS and from the TAP; reload and
-             recovery checked on the trace
+             recovery checked on the trace; a test of u_part0 and
+             u_part2 while every channel holds an unconsumed pair
+             and the engine is stopped, after which no channel of
+             a tested partition answers with a pair and each
+             channel of u_part1 and u_part3 loads the pair it held
 resets       sample reset at its minimum length cutting a transfer   R2, R17
              at offsets 0 to 11, a read during the reset (ERROR),
              a STATUS read whose address phase starts exactly 8
@@ -97,7 +103,13 @@ reload       bias step change and row rewrite with the estimator     R3, R14, R1
              converged, two reloads back to back, sixteen reloads
              without pairs (tag wrap), bias step writes at every
              phase of the slot schedule, WORK and gain-table row
-             after the last write-back, then 180 reads and writes
+             after the last write-back; 16 rounds of sixteen WORK
+             writes with the engine stopped (15 and 1 in two of
+             them), then one AHB write of run time at a moving
+             stop point, so that a slot of the channel takes the
+             pair and the reload flag and is abandoned, and the
+             channel's next update must be a load of the software
+             values; then 180 reads and writes
              of gain-table rows out of use in u_part3 while its
              write-backs run, each to another row than the one
              before, so that some meet a write-back cycle

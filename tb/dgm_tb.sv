@@ -1503,6 +1503,39 @@ module dgm_tb;
     for (int c = 0; c < N; c++)
       check_deferred(c);
     $display("workload: %0d loads and %0d updates against the model", trace_loads, trace_updates);
+    trace_reads_while_updating(120);
+  endtask
+
+  // TRACE read repeatedly while every channel updates, 0 to 7 cycles apart. Both fields of
+  // a read come from one cycle, and the run has neither frozen the trace nor stopped the
+  // engine, so update_count modulo 256 equals trace_pointer in every read.
+  task automatic trace_reads_while_updating(input int reads);
+    int pointer;
+    int count;
+    int first_count;
+    int mismatches;
+    for (int c = 0; c < N; c++)
+      reg_window_freeze(c, 1'b0);
+    wait_sample(60);
+    mismatches = 0;
+    for (int k = 0; k < reads; k++) begin
+      wait_fabric(rand_range(0, 7));
+      reg_trace_state(pointer, count);
+      if (k == 0)
+        first_count = count;
+      if ((count & 8'hFF) != pointer) begin
+        mismatches++;
+        if (mismatches <= 3)
+          fail($sformatf("TRACE read %0d of %0d: update_count %0d with trace_pointer %0d", k, reads, count,
+                         pointer));
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%0d of %0d TRACE reads had update_count and trace_pointer from different cycles",
+                     mismatches, reads));
+    if (((count - first_count) & 16'hFFFF) < reads)
+      fail($sformatf("only %0d engine updates during %0d TRACE reads", (count - first_count) & 16'hFFFF,
+                     reads));
   endtask
 
   // every channel's WINDOW pair count and write pointer against the pairs the bench saw
@@ -1748,6 +1781,7 @@ module dgm_tb;
 
   task automatic run_reload();
     logic [31:0] word;
+    watchdog_us = 700.0;
     bring_up(1'b1);
     // rows 10 to 25 of partition 3, each used once by the write-back sweep
     for (int row = 10; row < 26; row++)
@@ -1812,6 +1846,8 @@ module dgm_tb;
                        word, seq_offset[c][$], seq_gain[c][$]));
     end
 
+    reload_abandoned_slot(3 * CHANNELS);
+
     // Register accesses of u_part3's gain-table rows out of use while its channels' write-backs
     // run. The transfer period drifts against the write-back slots, so some accesses meet a
     // write-back cycle. Consecutive accesses go to different rows, so a read that returns the
@@ -1820,6 +1856,72 @@ module dgm_tb;
       reg_window_freeze(c, 1'b0);
     wait_sample(100);
     gain_table_accesses(180);
+  endtask
+
+  // Sixteen WORK writes while the engine is stopped bring the channel's tag back to the
+  // engine's copy, with the reload flag set. The engine then runs for one AHB write only, so
+  // a slot of the channel that starts in that time takes a pair and the flag and is
+  // abandoned. The channel's next update must still be a load of the software values.
+  // Rounds move the stop point against the slot schedule, and two rounds with 15 and 1
+  // writes load on the tag alone. Every other window stays frozen, so only this channel
+  // answers with a pair and the engine is dry whenever it is stopped.
+  task automatic reload_abandoned_slot(input int chan);
+    logic [31:0] word;
+    logic [63:0] entry;
+    int writes;
+    int gain;
+    int offset;
+    int pointer;
+    int count;
+    int pointer_stopped;
+    int count_stopped;
+    bit abandoned;
+    string slot;
+    int hits;
+    hits = 0;
+    for (int round = 0; round < 16; round++) begin
+      writes = (round == 5) ? 15 : (round == 11) ? 1 : 16;
+      reg_top_control(1'b0, 1'b1, lambda_m, 1'b0);
+      reg_window_freeze(chan, 1'b0);
+      for (int k = 0; k < writes; k++) begin
+        gain = (true_gain(chan) * (90 + (7 * round + k) % 20)) / 100;
+        offset = (true_offset(chan) + (round + k) % 5 - 2) * 16;
+        set_work(chan, gain, offset);
+      end
+      reg_trace_state(pointer, count);
+      wait_sample((5 * round) % 32);
+
+      // one AHB write of run time
+      reg_top_control(1'b1, 1'b1, lambda_m, 1'b0);
+      wait_fabric(round % 4);
+      reg_top_control(1'b0, 1'b1, lambda_m, 1'b0);
+      ahb_read(chan_reg(chan, CH_STATUS), word);
+      reg_trace_state(pointer_stopped, count_stopped);
+      abandoned = !word[4] && count_stopped == count;
+      if (abandoned && writes == 16)
+        hits++;
+      slot = abandoned ? "a slot abandoned with the flag" : "no slot abandoned";
+
+      // the next update of the channel loads what software wrote
+      reg_top_control(1'b1, 1'b1, lambda_m, 1'b0);
+      wait_sample(120);
+      read_and_check_trace(1'b1, 1'b0);
+      if (trace_count_seen == count_stopped) begin
+        fail($sformatf("round %0d: channel %0d made no update after the engine restarted", round, chan));
+        continue;
+      end
+      reg_trace_read(pointer_stopped, entry);
+      if (int'(entry[2:0]) != chan || !entry[3] || int'(entry[47:32]) != (gain & 16'hFFFF)
+          || int'(entry[63:48]) != (offset & 16'hFFFF))
+        fail($sformatf("round %0d, %0d WORK writes, %s: channel %0d's first update after the restart is trace entry %016h, expected a load of gain %04h offset %04h",
+                       round, writes, slot, chan, entry, gain & 16'hFFFF, offset & 16'hFFFF));
+    end
+    $display("reload: %0d of 14 rounds with sixteen WORK writes abandoned a slot that took the reload flag",
+             hits);
+    if (hits == 0)
+      fail("no round abandoned a slot that took the reload flag");
+    for (int c = 0; c < N; c++)
+      check_deferred(c);
   endtask
 
   task automatic gain_table_accesses(input int accesses);
@@ -2067,6 +2169,93 @@ module dgm_tb;
     read_and_check_trace(1'b1);
     if (trace_updates < N)
       fail($sformatf("only %0d updates after the recovery", trace_updates));
+    test_drops_pairs();
+  endtask
+
+  // A memory test of u_part0 and u_part2 while every channel holds an unconsumed pair and the
+  // engine is stopped. The test overwrites the window rows, so the tested partitions drop
+  // their pairs. After the bring-up that follows a test, no channel of a tested partition
+  // may answer with a pair until a new one is written, and every channel of u_part1 and
+  // u_part3 delivers the pair it held, as a load.
+  task automatic test_drops_pairs();
+    localparam logic [3:0] TESTED = 4'b0101;
+    logic [10:0] status;
+    logic [63:0] entry;
+    int pair_seen[N];
+    int delivered[N];
+    int pointer;
+    int count;
+    int count_later;
+    int entries;
+    int untested;
+    int origin;
+    int c;
+
+    // pairs written with the engine stopped, then no more
+    reg_top_control(1'b0, 1'b0, lambda_m, 1'b0);
+    for (int k = 0; k < N; k++)
+      pair_seen[k] = pair_log[k].size() + pair_dropped[k];
+    wait_sample(100);
+    for (int k = 0; k < N; k++)
+      gen_mode[k] = GEN_IDLE;
+    wait_sample(40);
+    for (int k = 0; k < N; k++)
+      if (pair_log[k].size() + pair_dropped[k] == pair_seen[k])
+        fail($sformatf("channel %0d wrote no pair while the engine was stopped", k));
+
+    // the test, run to its end
+    tap_mbist({5'd0, 1'b0, TESTED, 1'b1}, status);
+    origin = tck_cycles;
+    while (tck_cycles < origin + 450)
+      @(posedge tck);
+    tap_mbist(11'h000, status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[3] !== 1'b1 || status[10:6] !== 5'b00000)
+      fail($sformatf("memory test of u_part0 and u_part2: status busy %b done %b fail %b", status[0],
+                     status[5:1], status[10:6]));
+
+    // bring-up after the test
+    load_tables(1'b1);
+    for (int k = 0; k < N; k++)
+      set_delay_phase(k, cfg_now[k].delay, chan_phase[k]);
+    for (int p = 0; p < 4; p++)
+      set_bias_step(p, 0);
+    reg_trace_state(pointer, count);
+    trace_next = pointer;
+    trace_count_seen = count;
+    reg_tables_valid();
+    reg_top_control(1'b1, 1'b0, lambda_m, 1'b0);
+    wait_sample(300);
+
+    // one load for each untested channel, nothing from the tested ones
+    reg_trace_state(pointer, count_later);
+    entries = (count_later - count) & 16'hFFFF;
+    untested = 0;
+    for (int k = 0; k < N; k++) begin
+      delivered[k] = 0;
+      if (!TESTED[part_of(k)])
+        untested++;
+    end
+    for (int i = 0; i < entries && i < 32; i++) begin
+      reg_trace_read((trace_next + i) & 8'hFF, entry);
+      c = int'(entry[2:0]);
+      if (c >= N) begin
+        fail($sformatf("trace entry %016h after the memory test names channel %0d", entry, c));
+        continue;
+      end
+      delivered[c]++;
+      if (TESTED[part_of(c)])
+        fail($sformatf("channel %0d of u_part%0d answered with a pair after a memory test of its partition: trace entry %016h (hg %0d lg %04h)",
+                       c, part_of(c), entry, int'(entry[15:4]), int'(entry[31:16])));
+      else
+        check_trace_entry(trace_count_seen + i, entry);
+    end
+    for (int k = 0; k < N; k++)
+      if (!TESTED[part_of(k)] && delivered[k] != 1)
+        fail($sformatf("channel %0d of untested u_part%0d delivered %0d pairs after the memory test, expected the one it held",
+                       k, part_of(k), delivered[k]));
+    if (entries != untested)
+      fail($sformatf("update_count went from %0d to %0d after the memory test, expected %0d loads of the untested partitions",
+                     count, count_later, untested));
   endtask
 
   task automatic run_registers();

@@ -61,9 +61,10 @@ module dgm_history_window (
         pair_count <= pair_count + 9'd1;
       end
 
+      // a memory test overwrites the window rows, so it drops the unconsumed pair
       if (write) begin
         consumed <= 1'b0;
-      end else if (pair_read & ~hold) begin
+      end else if (pair_read | hold) begin
         consumed <= 1'b1;
       end
     end

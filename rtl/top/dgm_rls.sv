@@ -242,6 +242,7 @@ module dgm_rls #(
   logic signed [31:0] p22 [8];
   logic [3:0]         state_tag [8];
   logic [7:0]         loaded;
+  logic [7:0]         reload_pending;
 
   // state reads: the channel select is registered a cycle ahead from the free-running
   // counter, and the selected word is registered before it travels to a multiplier
@@ -259,6 +260,7 @@ module dgm_rls #(
   logic signed [31:0] theta2_read;
   logic [3:0]         tag_read;
   logic               loaded_read;
+  logic               reload_pending_read;
 
   always_ff @(posedge clk) begin
     p11_select <= channel_at(slot_next, (phase_next == 2'd3) ? 5'd3 : 5'd24);
@@ -275,6 +277,7 @@ module dgm_rls #(
     theta2_read <= theta2[theta2_select];
     tag_read <= state_tag[tag_select];
     loaded_read <= loaded[tag_select];
+    reload_pending_read <= reload_pending[tag_select];
   end
 
   // answer selection in cycle 5
@@ -289,7 +292,7 @@ module dgm_rls #(
   assign answer.gain = gain_q[16*answer_partition +: 16];
   assign answer.offset = offset_q[16*answer_partition +: 16];
   assign answer.m = (lambda_m < 4'd4) ? 4'd4 : (lambda_m > 4'd12) ? 4'd12 : lambda_m;
-  assign answer_load = reload_q[answer_partition] | (answer.tag != tag_read) | ~loaded_read;
+  assign answer_load = reload_q[answer_partition] | reload_pending_read | (answer.tag != tag_read) | ~loaded_read;
 
   // slot occupancy: busy[n] marks the update in cycle n of its slot
   logic        busy0;
@@ -649,7 +652,8 @@ module dgm_rls #(
     end
   end
 
-  // commit in cycle 28: write-back, trace entry and count; the state follows in cycle 30
+  // commit in cycle 28: write-back and trace entry; the count and the trace pointer
+  // step in cycle 29 and the state follows in cycle 30
   logic               commit_now;
   logic               commit_load;
   logic [1:0]         write_pending;
@@ -693,6 +697,26 @@ module dgm_rls #(
   assign write_load = write_pending_load[1];
   assign bounded = (p11_divided > P_BOUND) | (p22_divided > P_BOUND);
 
+  // A fresh answer that carries pair_reload clears the partition's flag, so the
+  // engine keeps the reload until the channel's load is written: an update
+  // abandoned by a stop leaves it set, and the channel's next answer loads.
+  logic [2:0] channel_answer;
+
+  assign channel_answer = channel_at(slot_count, 5'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_pending <= '0;
+    end else begin
+      if (write_now && write_load) begin
+        reload_pending[channel_write] <= 1'b0;
+      end
+      if (answer_valid && reload_q[answer_partition]) begin
+        reload_pending[channel_answer] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
@@ -733,8 +757,12 @@ module dgm_rls #(
       update_count <= '0;
     end else begin
       wb_valid <= '0;
-      if (commit_now) begin
+      // counted in cycle 29, on the trace pointer's edge, so that a TRACE read
+      // sees both fields of one cycle
+      if (write_pending[0]) begin
         update_count <= update_count + 16'd1;
+      end
+      if (commit_now) begin
         if (!commit_load && wb_enable) begin
           wb_valid[partition_of(channel_commit)] <= 1'b1;
           wb_chan_bit <= local_of(channel_commit);

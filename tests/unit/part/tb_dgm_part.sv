@@ -250,7 +250,8 @@ module tb_dgm_part;
         if (dut.chan_pair_valid[ch] && !dut.freeze[ch] && !dut.hold) begin
           newest_model[ch]   <= {dut.chan_pair_lg[16*ch +: 16], dut.chan_pair_hg[12*ch +: 12]};
           consumed_model[ch] <= 1'b0;
-        end else if (pair_req_seen && pair_chan_seen == 1'(ch) && !dut.hold) begin
+        end else if ((pair_req_seen && pair_chan_seen == 1'(ch)) || dut.hold) begin
+          // a memory test drops the unconsumed pair
           consumed_model[ch] <= 1'b1;
         end
       end
