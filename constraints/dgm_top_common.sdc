@@ -156,13 +156,15 @@ if {$dgm_mode eq "flow"} {
 
 # crossings between the functional clocks
 if {!$scan_mode} {
-  # bridge request, address and write data: two-stage synchronizer on the
-  # request, the rest held until acknowledged; bounded by one sample period
+  # bridge request, address and write data, and the fabric reset into the
+  # bridge's sample half: two-stage synchronizers on the request and the
+  # reset, the rest held until acknowledged; bounded by one sample period
   set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
   # bridge request: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
-  # bridge acknowledge, read data and sample reset status: synchronized or
-  # held; bounded by one sample period
+  # bridge acknowledge, read data, and the sample reset into the bridge's
+  # fabric half and its status: synchronized or held; bounded by one sample
+  # period
   set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
   # bridge acknowledge: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]

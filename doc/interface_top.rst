@@ -161,10 +161,12 @@ Resets
 ------
 
 Each reset pin is asserted asynchronously and released through a reset
-synchronizer in its own domain. The bridge also takes each domain's
-synchronized reset through a second synchronizer into the other domain, so
-both halves of the bridge are in reset whenever either domain is, and each
-half leaves reset in step with its own clock. The slave sees the state of the
+synchronizer in its own domain. Each domain's synchronized reset also resets
+the other domain's half of the bridge. It reaches that half through a plain
+two-stage synchronizer on the half's own clock, so the half enters and leaves
+that reset on the second or third rising edge of its own clock, and its
+outputs to the unreset logic beside it change only after an edge of that
+clock. The slave sees the state of the
 sample reset through a two-stage synchronizer on clk_fabric, and starts a
 transfer only while that status shows the sample domain out of reset.
 
@@ -196,9 +198,11 @@ rst_fabric_n is the reset of the AHB-Lite bus (HRESETn), so the master is reset
 with the slave. During the reset ahb_hreadyout is 1 and ahb_hresp is 0, and a
 transfer in its data phase is abandoned without a response. The sample domain
 keeps running. If the config master has already started the transfer, it
-completes it, so a cut write may or may not have taken effect. The bridge
-starts the next transfer only after that access has finished, so a read after
-the reset always returns the outcome.
+completes it, so a cut write may or may not have taken effect. The sample half
+of the bridge clears its request synchronizer and its acknowledge on one
+clk_sample edge, so the config master sees no new start from a cut handshake.
+The bridge starts the next transfer only after that access has finished, so a
+read after the reset always returns the outcome.
 
 The slave takes transfers from the second rising edge of clk_fabric after
 rst_fabric_n rises, or the third if the release meets the synchronizer's
@@ -215,9 +219,12 @@ keep their contents, but a table write that the reset cuts can leave a row
 corrupted, so software reloads the tables and then clears tables_invalid
 before it sets rls_enable.
 
-The AHB slave stays out of reset. A transfer in flight ends with ERROR, and a
-write may or may not have taken effect. Every transfer taken while the sample
-domain is in reset ends with ERROR and has no effect. The slave sees the
+The AHB slave stays out of reset. The fabric half of the bridge enters reset
+on the second or third rising edge of clk_fabric after the top's sample reset
+asserts, and the slave's status shows the reset two cycles later. A transfer in
+flight then ends with ERROR, and a write may or may not have taken effect.
+Every transfer taken while the sample domain is in reset ends with ERROR and
+has no effect. The slave sees the
 release at most 8 clk_fabric cycles after rst_sample_n rises (3 sample cycles
 through the sample synchronizer, 3 fabric cycles into the fabric half, 2 more
 for the status). A transfer whose address phase starts earlier may end with

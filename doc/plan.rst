@@ -168,6 +168,10 @@ clk_sample  clk_fabric  bridge acknowledge, read data, sample  two-stage synchro
                         reset status                           read data held
 tck         clk_sample  MBIST start and controller select      synchronizer; select held
 clk_sample  tck         MBIST busy, done and fail flags        synchronizer; flags held
+clk_sample  clk_fabric  sample reset, into the bridge's fabric two-stage synchronizer
+                        half
+clk_fabric  clk_sample  fabric reset, into the bridge's sample two-stage synchronizer
+                        half
 pins        every       resets                                 reset synchronizer
             domain
 =========== =========== ====================================== ========================

@@ -99,8 +99,9 @@ reason = "held at one value in each mode"
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_sample.stage2", "u_reset_sync_fabric.stage2"]
+to = ["u_bridge.u_sample_reset_to_fabric.stage1", "u_bridge.u_fabric_reset_to_sample.stage1"]
 modes = ["func", "mbist"]
-reason = "each domain's synchronized reset also resets the other half of the bridge, through a reset synchronizer in that half's domain"
+reason = "each domain's synchronized reset also resets the other half of the bridge, through a plain two-stage synchronizer on that half's clock, so that the half is cleared on its own clock edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -36,20 +36,35 @@ module dgm_bridge (
   logic [31:0] ack_rdata;
   logic        status_known;
 
-  // each domain's reset also clears the other domain's half
-  dgm_reset_sync u_sample_reset_to_fabric (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_sample_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_sample_in_fabric_n)
+  logic        sample_reset_seen_n;
+  logic        fabric_reset_seen_n;
+
+  // Each domain's reset also clears the other domain's half. It reaches that
+  // half through a plain two-stage synchronizer on that half's clock, so the
+  // half is cleared on its own clock edge, as its unreset neighbours expect,
+  // and never while they sample it. The synchronizer reads the other reset
+  // as released while its own domain is reset. In test mode the reset pin
+  // drives the half directly, so that scan capture controls every reset.
+  dgm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sample_reset_to_fabric (
+    .clk      (clk_fabric),
+    .rst_n    (rst_fabric_n),
+    .async_in (rst_sample_n),
+    .sync_out (sample_reset_seen_n)
   );
 
-  dgm_reset_sync u_fabric_reset_to_sample (
-    .clk       (clk_sample),
-    .rst_in_n  (rst_fabric_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_fabric_in_sample_n)
+  dgm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_fabric_reset_to_sample (
+    .clk      (clk_sample),
+    .rst_n    (rst_sample_n),
+    .async_in (rst_fabric_n),
+    .sync_out (fabric_reset_seen_n)
   );
+
+  assign rst_sample_in_fabric_n = test_mode ? rst_sample_n : sample_reset_seen_n;
+  assign rst_fabric_in_sample_n = test_mode ? rst_fabric_n : fabric_reset_seen_n;
 
   assign rst_fabric_half_n = rst_fabric_n && rst_sample_in_fabric_n;
   assign rst_sample_half_n = rst_sample_n && rst_fabric_in_sample_n;
