@@ -140,8 +140,11 @@ named by their plusargs (test=NAME) as listed in the Verification document.
        so the engine sees an equal tag and keeps a stale estimate.
      - serious
      - a reload flag per channel, set by every change of the working values,
-       sent with each pair and cleared only when a fresh pair carries it
-     - test=reload (sixteen reloads with no pairs)
+       sent with each pair and cleared only when a fresh pair carries it; the
+       engine keeps the reload (reload_pending) until it writes the channel's
+       load, so an update abandoned by a stop does not lose it
+     - test=reload (sixteen reloads with no pairs; sixteen WORK writes and an
+       abandoned slot)
    * - R16
      - With a constant overlap level only one direction of the covariance is
        excited, and the other grows by the forgetting factor until it
