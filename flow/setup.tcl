@@ -19,8 +19,65 @@ set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p2
 # technology and cells
 read_lef $tech_lef
 read_lef $cell_lef
+# The kit's SRAM views give a few inputs' gate area on Metal3 alone, though
+# their pins are on Metal2. Sign-off's antenna check counts that gate on
+# Metal2 as well and the router's does not, so a Metal2 run of 265 um into
+# the gain table's A_BIST_ADDR[3] passed the flow and read 205 against 200 at
+# sign-off (runs/027). A run-time copy of each view gives those pins the
+# same gate area on their own layer, so that the antenna repair sees them as
+# sign-off does.
+proc sram_view_copy {source target} {
+  set file [open $source]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set pin {}
+  foreach line $lines {
+    if {[regexp {^  PIN } $line]} {
+      set pin [list $line]
+      continue
+    }
+    if {![llength $pin]} {
+      lappend kept $line
+      continue
+    }
+    lappend pin $line
+    if {![regexp {^  END } $line]} {
+      continue
+    }
+    set gate_layers {}
+    set gate_line -1
+    set port_layer ""
+    set in_port 0
+    for {set k 0} {$k < [llength $pin]} {incr k} {
+      set words [lindex $pin $k]
+      if {[lindex $words 0] eq "ANTENNAGATEAREA" && [lindex $words 2] eq "LAYER"} {
+        lappend gate_layers [lindex $words 3]
+        if {$gate_line < 0} {
+          set gate_line $k
+          set gate_area [lindex $words 1]
+        }
+      } elseif {[lindex $words 0] eq "PORT"} {
+        set in_port 1
+      } elseif {$in_port && $port_layer eq "" && [lindex $words 0] eq "LAYER"} {
+        set port_layer [lindex $words 1]
+      }
+    }
+    if {$gate_line >= 0 && $port_layer ne "" && $port_layer ni $gate_layers} {
+      set pin [linsert $pin $gate_line "      ANTENNAGATEAREA $gate_area LAYER $port_layer ;"]
+    }
+    lappend kept {*}$pin
+    set pin {}
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
+
+file mkdir $build/sram_views
 foreach master $macro_masters {
-  read_lef $sram_dir/lef/$master.lef
+  sram_view_copy $sram_dir/lef/$master.lef $build/sram_views/$master.lef
+  read_lef $build/sram_views/$master.lef
 }
 set views_dir [file dirname $build]/dgm_part/views
 foreach master $block_masters {
