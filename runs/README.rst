@@ -280,3 +280,13 @@ last recorded sign-off run.
      - 0 (t13, router)
      - 756,039 (t13 with the hold margin)
      - 1062543, 9ddfc56 (t13); 870525d (r1); f04f56d (make signoff)
+   * - 027 four RTL mends, both levels laid out again, make signoff
+     - both
+     - first layout: clk_sample port skew 0.551 at a sign-off preview; second (i/o alignment 0.15 late): make signoff at 9cc1208 failed the partition's antenna on one net; make signoff at 4b4ce0a (SRAM views with their pins' gate area): every level and own check passed
+     - +0.887 (dgm_part), +0.264 (dgm_top)
+     - 0
+     - +0.079 (dgm_part), +0.027 (dgm_top)
+     - none short
+     - 0 (both)
+     - 492,007 (dgm_part), 723,935 (dgm_top)
+     - 2e65ff2 (alignment); 9cc1208 (antenna miss); 4b4ce0a (make signoff)

@@ -1,31 +1,31 @@
 name,figure,value
 dgm_part,bench_latency_cycles,14
 dgm_part,bench_merged_msps,1200
-dgm_part,cell_area_um2,491750
+dgm_part,cell_area_um2,492007
 dgm_part,core_area_um2,1.30421e+06
 dgm_part,die_area_um2,1.31263e+06
-dgm_part,excepted_endpoints,2464
+dgm_part,excepted_endpoints,2468
 dgm_part,exceptions,14
-dgm_part,hold_slack_ns,0.059217
+dgm_part,hold_slack_ns,0.078566
 dgm_part,max_delays_ns,46.666
 dgm_part,period_ns,6.666
-dgm_part,power_mw,30.2136
-dgm_part,setup_slack_ns,0.799717
-dgm_part,synth_cells,23526
-dgm_part,timed_endpoints,37418
-dgm_part,wire_length_um,1.64522e+06
+dgm_part,power_mw,33.4006
+dgm_part,setup_slack_ns,0.886538
+dgm_part,synth_cells,23525
+dgm_part,timed_endpoints,37420
+dgm_part,wire_length_um,1.62652e+06
 dgm_top,bench_latency_cycles,14
 dgm_top,bench_merged_msps,1200
-dgm_top,cell_area_um2,747204
+dgm_top,cell_area_um2,723935
 dgm_top,core_area_um2,6.95484e+06
 dgm_top,die_area_um2,6.98621e+06
-dgm_top,excepted_endpoints,8968
+dgm_top,excepted_endpoints,9004
 dgm_top,exceptions,26
-dgm_top,hold_slack_ns,0.006367
+dgm_top,hold_slack_ns,0.02692
 dgm_top,max_delays_ns,56.666
 dgm_top,period_ns,6.666
-dgm_top,power_mw,190.078
-dgm_top,setup_slack_ns,0.165224
-dgm_top,synth_cells,41002
-dgm_top,timed_endpoints,52250
-dgm_top,wire_length_um,3.69553e+06
+dgm_top,power_mw,200.705
+dgm_top,setup_slack_ns,0.263678
+dgm_top,synth_cells,43204
+dgm_top,timed_endpoints,52364
+dgm_top,wire_length_um,3.47918e+06

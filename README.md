@@ -15,86 +15,79 @@ SRAMs in all.
 
 The picture is drawn by scripts/layout_picture.tcl into build/pictures
 (`make drawings`, which make signoff runs; `make pictures` copies it here)
-from the top's final DEF of the make signoff run of runs/025 (commit
-05b02ef). The
+from the top's final DEF of the make signoff run of runs/027 (commit
+4b4ce0a). The
 power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
 
-Not signed off in this release, and listed in signoff/pending and under
-Open items: the top's outline is 2.20:1 against about 2.5:1. Column
-outlines between u_part1 and u_part2 were laid out (runs/023, runs/025,
-runs/026). At 2.40:1 the lockup, scan-mode hold and port skew misses of
-the first such layout are mended, but sign-off reads the RLS engine's
-nets of about a millimetre up to 0.445 ns short of the clock there and
-its static drop at 1.29% against 1.0% at the column's foot, so the
-released outline stays the 2.20:1 row.
+After release 1.1.2 four faults were mended in the RTL of both levels
+(runs/027): a memory test now drops a partition's unconsumed overlap
+pairs, the RLS engine keeps a reload that an abandoned update took, TRACE
+counts update_count on the edge that moves trace_pointer, and each
+domain's reset reaches the other half of the bridge through a plain
+synchronizer on that half's clock. The RTL last changed at 453ebaf. Both
+levels were laid out again by the flow from the mended RTL; no ECO script
+or metal-change patch was made for the mends, and none of an earlier
+layout is in the tree. One `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of 4b4ce0a, placed beside the project's checkout, ended "every
+level and check passed" in 4,983 s: dgm_part SIGNOFF PASS (29 checks, the
+pin-level bench included) and dgm_top SIGNOFF PASS (30 checks), with scan
+shift, memory BIST, the four-state check, hold-buffer area, flat timing,
+the clock table, the scan link check, the summed static drop and the
+hand-off views passing (runs/027, 027_make_signoff.txt). The hand-off
+manifests' SHA-256 are 63643648…55f9 (dgm_part/manifest.txt) and
+f0b282ec…b4ad (dgm_top/manifest.txt); both name 4b4ce0a without
+uncommitted changes. No release run was made on this build and no release
+has been cut from it.
 
-Release 1.1.2 is cut from the build of one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of 05b02ef, placed beside the
-project's checkout, which ended "every level and check passed" in 8,136 s
-(runs/025): dgm_part SIGNOFF PASS (29 checks) and dgm_top SIGNOFF PASS (30
-checks), with scan shift, memory BIST, the four-state check, hold-buffer
-area, flat timing, the clock table, the scan link check, the summed static
-drop and the hand-off views passing. On that build `signoff run
-signoff/dgm_part.toml --release` gives SIGNOFF PASS (30 checks, 57 min)
-and `signoff run signoff/dgm_top.toml --release` gives SIGNOFF PASS (31 checks, 66 min), each
-with its own output folder. Against release 1.1.1 (b4604b7, built from
-5e2ded1, runs/024; the same outline, partition and clock trees) it changes
-the top's ECO stage, whose repair no longer stops on the flow's scan links:
-the top's sign-off setup margin is +0.165 ns, was +0.059 ns. The release
-commit adds to 05b02ef the column outline's trial settings, the top's
-synthesis waiting for the partition's view (a plain `make final-top` from a
-clean build of the release commit gives both levels' final DEF of the make
-signoff run bit for bit), runs/, doc/, signoff/pending, the layout picture
-and this file. The hand-off manifests' SHA-256 are a3d275de…8952
-(dgm_part/manifest.txt) and f6a15897…660c (dgm_top/manifest.txt), in full
-in runs/025_make_signoff.txt; both name 05b02ef without uncommitted
-changes. Later commits add the column outline's settings (runs/026), the
-partition's pin-level bench as a second bench of its sign-off and the
-records. One `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-f04f56d beside the checkout rebuilt both levels' final DEFs of release
-1.1.2 bit for bit and ended "every level and check passed" in 7,083 s:
-dgm_part SIGNOFF PASS (29 checks, the pin-level bench included) and dgm_top
-SIGNOFF PASS (30 checks), with the same figures (runs/026,
-026_make_signoff.txt). No release run was made on it.
-Release 1.1.1 was b4604b7 (runs/024), release 1.1 9b9284e
-(runs/022) and release 1.0 2268a0e (runs/021). The RTL is frozen at
-9b6520e, its last change. Figures name the run record in runs/ and the
-commit that produced them.
+Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
+make signoff was rebuilt bit for bit at f04f56d, runs/026) holds the RTL
+with the four faults. Release 1.1.1 was b4604b7 (runs/024), release 1.1
+9b9284e (runs/022) and release 1.0 2268a0e (runs/021).
+
+Not signed off, and listed in signoff/pending and under Open items: the
+top's outline is 2.20:1 against about 2.5:1. Column outlines between
+u_part1 and u_part2 were laid out (runs/023, runs/025, runs/026). At
+2.40:1 the lockup, scan-mode hold and port skew misses of the first such
+layout are mended, but sign-off reads the RLS engine's nets of about a
+millimetre up to 0.445 ns short of the clock there and its static drop at
+1.29% against 1.0% at the column's foot, so the outline stays the 2.20:1
+row. Figures name the run record in runs/ and the commit that produced
+them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared); release run SIGNOFF PASS (30 checks, 57 min) | runs/025, 05b02ef |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared); release run SIGNOFF PASS (31 checks, 66 min) | runs/025, 05b02ef |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 8,136 s; the same layouts and figures in 7,083 s at f04f56d | runs/025, 05b02ef; runs/026, f04f56d |
-| dgm_top setup / hold slack, sign-off | at least 0 | +0.165 / +0.006 ns (release 1.1.1: +0.059 / +0.007 ns) | runs/025, 05b02ef |
-| dgm_part setup / hold slack, sign-off | at least 0 | +0.800 / +0.059 ns | runs/025, 05b02ef |
-| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.010 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the partition and its views are unchanged since | runs/024_view_compare.txt, 63e7a5d on the 5e2ded1 build |
-| tck port skew, scan modes, slow / fast | 1.2 ns | 0.357 / 0.266 ns | runs/025, 05b02ef |
-| clk_sample port skew, slow | 0.5 ns | 0.389 ns (i/o inputs built early, outputs late) | runs/025, 05b02ef |
-| static drop, VDD / VSS, dgm_part | 0.6% | 0.032% / 0.038% | runs/025, 05b02ef |
-| static drop, VDD / VSS, dgm_top | 1.0% | 0.409% / 0.507% | runs/025, 05b02ef |
-| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.441% / 0.545% (0.552% / 0.681%) | runs/025, 05b02ef |
-| power at the peak workload | | 190.1 mW, each partition at its own run's 30.21 mW | runs/025, 05b02ef |
-| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.823% (464 cells) / 0.773% (321 cells) | runs/025, 05b02ef |
-| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.40 / +0.05 ns at worst); sign-off's parasitics: pass (+0.17 / +0.01 ns, sign-off's own figures) | runs/025, 05b02ef |
-| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/025, 05b02ef |
-| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/025, 05b02ef |
-| hand-off views, both levels | written and checked | pass | runs/025, 05b02ef |
-| dgm_top DRC markers, router violations | none | 0 / 0 | runs/025, 05b02ef |
-| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/025, 05b02ef |
-| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/025, 05b02ef |
-| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/025, 05b02ef |
-| equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 390 of 16,376 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/025, 05b02ef; runs/026 |
-| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/025, 05b02ef |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared) | runs/027, 4b4ce0a |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared) | runs/027, 4b4ce0a |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,983 s | runs/027, 4b4ce0a |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.264 / +0.027 ns (release 1.1.2: +0.165 / +0.006 ns) | runs/027, 4b4ce0a |
+| dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/027, 4b4ce0a |
+| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns) | runs/027_view_compare.txt, runs/027, 4b4ce0a |
+| tck port skew, scan modes, slow / fast | 1.2 ns | 0.464 / 0.293 ns | runs/027, 4b4ce0a |
+| clk_sample port skew, slow | 0.5 ns | 0.384 ns (i/o inputs built early, outputs late) | runs/027, 4b4ce0a |
+| static drop, VDD / VSS, dgm_part | 0.6% | 0.033% / 0.025% | runs/027, 4b4ce0a |
+| static drop, VDD / VSS, dgm_top | 1.0% | 0.359% / 0.499% | runs/027, 4b4ce0a |
+| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.392% / 0.524% (0.490% / 0.655%) | runs/027, 4b4ce0a |
+| power at the peak workload | | 200.7 mW, each partition at its own run's 33.40 mW | runs/027, 4b4ce0a |
+| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.847% (440 cells) / 0.582% (235 cells) | runs/027, 4b4ce0a |
+| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.58 / +0.05 ns at worst); sign-off's parasitics: pass (+0.26 / +0.03 ns) | runs/027, 4b4ce0a |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/027, 4b4ce0a |
+| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/027, 4b4ce0a |
+| hand-off views, both levels | written and checked | pass | runs/027, 4b4ce0a |
+| dgm_top DRC markers, router violations | none | 0 / 0 | runs/027, 4b4ce0a |
+| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/027, 4b4ce0a |
+| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/027, 4b4ce0a |
+| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/027, 4b4ce0a |
+| equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 379 of 16,403 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/027, 4b4ce0a |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/027, 4b4ce0a |
 | outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 sign-off on t13 reads setup -0.445 ns in the RLS engine, -1.721 ns into scan_out[6] and static drop 1.288% / 1.183%, with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
-| cells, synthesized (sign-off's count) | about 128,000 | 135,106 (4 x 23,526 + 41,002) | runs/025, 05b02ef |
-| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
-| mutants, main testbench alone | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (27 and 18 at seed 2) | Verification, 7979196 |
-| mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/026 |
-| CI, clean clone | about 30 min | 19 min 12 s (355e7d2: 18 min 9 s) | f04f56d |
+| cells, synthesized (sign-off's count) | about 128,000 | 137,304 (4 x 23,525 + 43,204) | runs/027, 4b4ce0a |
+| scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/027, 4b4ce0a |
+| mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/027, 4b4ce0a |
+| mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/027, 4b4ce0a |
+| CI, clean clone | about 30 min | 13 min 21 s, beside the make signoff run (f04f56d: 19 min 12 s) | 4b4ce0a |
 
 ## Building and testing
 
@@ -111,8 +104,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of f04f56d passed .ci/run with an empty HOME in 19 min 12 s, beside a
-make signoff run (355e7d2: 18 min 9 s).
+clone of 4b4ce0a passed .ci/run with an empty HOME in 13 min 21 s, beside a
+make signoff run (runs/027).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
@@ -160,7 +153,7 @@ commit, noting uncommitted changes. Nothing built is committed.
 | abstract | LEVEL.lef | partition: the views run at the slow corner, supply pins its TopMetal1 straps; top: scripts/handoff/top_abstract.tcl, supply pins the five TopMetal2 taps of each rail, each open to the north edge; abstract_check.txt: pins, obstructions over every wire, nothing past the layout |
 | timing | LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib | one views run per corner; abstract_check.txt: each corner one cell with the abstract's pins, no two corners alike |
 | constraints | constraints/, modes.txt, sdc/LEVEL_MODE.sdc | the SDC of each sign-off mode with the files it sources, and each mode resolved on the routed layout so that it needs no helper script |
-| scan chains | 16, lengths within 2% | 16 x 1,367 (0.00%), TAP registers outside the chains | runs/025, 05b02ef |
+| scan chains | LEVEL_chains.json | scripts/handoff/chain_definitions.py |
 | simulations | simulations.txt | scan shift through every chain and, at the top, March C- on all 18 SRAMs from the TAP, on the final netlists |
 
 Each chain entry gives the scan-in and scan-out pins, the length and the
@@ -205,15 +198,14 @@ signoff/pending lists each miss with its figure and cause. The rest:
   (VSS) against 1.0%, at the column's foot 1.4 mm from the taps. Two
   further layouts stopped at global route (t14) and at the route stage's
   floor (t15). DRC, LVS and the own checks were not run on the column.
-- The top's worst setup paths at sign-off are long one-drive nets of the
-  RLS engine's pair registers (+0.165 ns) and the lockup links into
-  u_part0's scan inputs (+0.178 ns). The ECO stage reads the lockup link
-  0.18 ns better on its own extraction, and the pair register path is not
-  among the paths that it reports (down to +0.63 ns).
+- The top's worst setup path at sign-off is in the RLS engine,
+  u_rls.d_theta_q[10] into theta1_stage[25] (+0.264 ns), through a
+  one-drive buffer on 245 fF and an xor2_1 on 87 fF (runs/027).
 - The flow's extraction at the top is the layout tool's, so the ECO
-  stage's slack and sign-off's part by up to 0.14 ns (setup) and 0.06 ns
-  (hold, fast) on the same layout; the margins hold it (runs/022). The
-  views are timed on sign-off's extraction instead.
+  stage's slack and sign-off's part on the same layout: +0.578 against
+  +0.264 ns (setup, slow) on the layout of runs/027, where the long nets of
+  the RLS engine weigh more in sign-off's extraction; the margins hold it.
+  The views are timed on sign-off's extraction instead.
 - The flow's constraints time the scan links between partitions on the
   sample clock's half period, which no sign-off mode does; the flow's
   clock tree and route stages still repair them, while the stage figures,
@@ -225,8 +217,9 @@ signoff/pending lists each miss with its figure and cause. The rest:
   not landed: on that netlist the north clock tree came out 1.2 ns longer
   and sign-off missed setup by 0.40 ns in the RLS engine, for a cause not
   found (runs/022).
-- The top holds about 41,000 cells against the planned 32,000, almost all in
-  the RLS engine (runs/001); the die is 6.986 mm2 of the 7 mm2 allowed.
+- The top holds about 43,000 cells against the planned 32,000, almost all in
+  the RLS engine (runs/001, runs/027); the die is 6.986 mm2 of the 7 mm2
+  allowed.
 - At this size the top's DRC leaves out the kit's extra rules, as a release
   does; the partition's runs take them in.
 - Mutants that no pin can show stay survivors: the clear of the memory
