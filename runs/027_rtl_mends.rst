@@ -146,7 +146,12 @@ PASS (29 checks, the pin-level bench included) and dgm_top SIGNOFF PASS (30
 checks), with scan shift, memory BIST, the four-state check, hold-buffer
 area, flat timing, the clock table, the scan link check, the summed static
 drop and the hand-off views passing (027_make_signoff.txt). Its figures
-are in runs/signoff.csv. No --release run was made on this build.
+are in runs/signoff.csv. A second make signoff, without --record, from a
+clean clone of 6573197 (4b4ce0a with these records) compared each level's
+figures with runs/signoff.csv (record: 17 of 17 items at each level) and
+ended "every level and check passed" in 5,002 s: dgm_part SIGNOFF PASS (30
+checks), dgm_top SIGNOFF PASS (31 checks), with both final DEFs the same
+files as the first run's. No --release run was made on either build.
 
 ================================ ==================== ====================
 sign-off figure                  release 1.1.2        4b4ce0a
@@ -189,9 +194,9 @@ again, so its views were compared with flat timing again
 654 pins flagged, the view at most 0.016 ns optimistic (u_part2/bist_check,
 setup at slow).
 
-CI (.ci/run) on a clean clone of 4b4ce0a with an empty HOME and an empty
-environment but PATH and PDK_ROOT passed in 801 s, beside this make signoff
-run.
+CI (.ci/run) on clean clones with an empty HOME and an empty environment
+but PATH and PDK_ROOT passed at 4b4ce0a in 801 s and at 6573197 in 796 s,
+each beside a make signoff run.
 
 No ECO script or metal-change patch was made for the mends: both levels
 are the flow's own run from the mended RTL, through its scripted ECO

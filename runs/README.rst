@@ -289,4 +289,4 @@ last recorded sign-off run.
      - none short
      - 0 (both)
      - 492,007 (dgm_part), 723,935 (dgm_top)
-     - 2e65ff2 (alignment); 9cc1208 (antenna miss); 4b4ce0a (make signoff)
+     - 2e65ff2 (alignment); 9cc1208 (antenna miss); 4b4ce0a (make signoff); 6573197 (make signoff, figures compared)

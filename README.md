@@ -39,7 +39,11 @@ the clock table, the scan link check, the summed static drop and the
 hand-off views passing (runs/027, 027_make_signoff.txt). The hand-off
 manifests' SHA-256 are 63643648…55f9 (dgm_part/manifest.txt) and
 f0b282ec…b4ad (dgm_top/manifest.txt); both name 4b4ce0a without
-uncommitted changes. No release run was made on this build and no release
+uncommitted changes. A second `make signoff`, without --record, from a
+clean clone of 6573197 (4b4ce0a with these records) compared each level's
+figures with runs/signoff.csv and ended "every level and check passed" in
+5,002 s: dgm_part SIGNOFF PASS (30 checks) and dgm_top SIGNOFF PASS (31
+checks), with both final DEFs the same files as the first run's. No release run was made on this build and no release
 has been cut from it.
 
 Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
@@ -59,9 +63,9 @@ them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared) | runs/027, 4b4ce0a |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared) | runs/027, 4b4ce0a |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,983 s | runs/027, 4b4ce0a |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared; 30 with the recorded figures compared) | runs/027, 4b4ce0a; 6573197 |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared; 31 with the recorded figures compared) | runs/027, 4b4ce0a; 6573197 |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,983 s; again with the figures compared, 5,002 s, the same final DEFs | runs/027, 4b4ce0a; 6573197 |
 | dgm_top setup / hold slack, sign-off | at least 0 | +0.264 / +0.027 ns (release 1.1.2: +0.165 / +0.006 ns) | runs/027, 4b4ce0a |
 | dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/027, 4b4ce0a |
 | partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns) | runs/027_view_compare.txt, runs/027, 4b4ce0a |
@@ -87,7 +91,7 @@ them.
 | scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/027, 4b4ce0a |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/027, 4b4ce0a |
 | mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/027, 4b4ce0a |
-| CI, clean clone | about 30 min | 13 min 21 s, beside the make signoff run (f04f56d: 19 min 12 s) | 4b4ce0a |
+| CI, clean clone | about 30 min | 13 min 16 s, beside a make signoff run (4b4ce0a: 13 min 21 s) | 6573197 |
 
 ## Building and testing
 
@@ -104,8 +108,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of 4b4ce0a passed .ci/run with an empty HOME in 13 min 21 s, beside a
-make signoff run (runs/027).
+clone of 6573197 passed .ci/run with an empty HOME in 13 min 16 s, beside a
+make signoff run (runs/027; 4b4ce0a: 13 min 21 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
