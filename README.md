@@ -16,8 +16,7 @@ SRAMs in all.
 The picture is drawn by scripts/layout_picture.tcl into build/pictures
 (`make drawings`, which make signoff runs; `make pictures` copies it here)
 from the top's final DEF of the make signoff run of runs/027 (commit
-4b4ce0a). The
-power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
+4b4ce0a). The power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
@@ -43,8 +42,9 @@ uncommitted changes. A second `make signoff`, without --record, from a
 clean clone of 6573197 (4b4ce0a with these records) compared each level's
 figures with runs/signoff.csv and ended "every level and check passed" in
 5,002 s: dgm_part SIGNOFF PASS (30 checks) and dgm_top SIGNOFF PASS (31
-checks), with both final DEFs the same files as the first run's. No release run was made on this build and no release
-has been cut from it.
+checks), with both final DEFs the same files as the first run's. No
+release run was made on either build, and no release has been cut from
+them.
 
 Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
 make signoff was rebuilt bit for bit at f04f56d, runs/026) holds the RTL
