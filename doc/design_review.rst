@@ -36,10 +36,13 @@ named by their plusargs (test=NAME) as listed in the Verification document.
        synchronizer can miss.
      - serious
      - each synchronized reset also resets the other half of the bridge; the
-       transfer in flight ends with ERROR and may have taken effect; no
-       transfer starts until both halves are out of reset
+       transfer in flight ends with ERROR and may have taken effect, unless
+       the bridge finishes it before that reset reaches the half that ends
+       it, when it ends OKAY with the word read; the words that cross have
+       no reset; no transfer starts until both halves are out of reset
      - test=resets (each reset alone at every cycle of a transfer, then an
-       access in the first cycle after it); bridge unit bench
+       access in the first cycle after it; reads cut by a sample reset at
+       each nanosecond of their last 60 ns); bridge unit bench
    * - R3
      - After a bias-step reload the engine still holds the old gain and
        writes it back over the new one; two reloads inside one round trip

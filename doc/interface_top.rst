@@ -153,7 +153,10 @@ transfer until ack has fallen again.
 
 The address, write flag and data words cross without synchronizers. They are
 read only while the synchronized request or acknowledge is 1, which is at least
-one receiving-clock cycle after they last changed. The constraints limit these
+one receiving-clock cycle after they last changed. None of them has a reset:
+each keeps its value until the next transfer loads it, so a reset that clears
+req or ack on one side leaves the words that the other side may still take
+unchanged. The constraints limit these
 paths to one period of the receiving clock (6.666 ns into clk_sample, 10 ns into
 clk_fabric).
 
@@ -222,7 +225,11 @@ before it sets rls_enable.
 The AHB slave stays out of reset. The fabric half of the bridge enters reset
 on the second or third rising edge of clk_fabric after the top's sample reset
 asserts, and the slave's status shows the reset two cycles later. A transfer in
-flight then ends with ERROR, and a write may or may not have taken effect.
+flight then ends with ERROR, and a write may or may not have taken effect,
+unless the bridge finishes it before its fabric half enters reset (its
+acknowledge already on the way through the fabric half's synchronizer when
+the reset asserts): it then ends OKAY, a read with the word that was read and
+a write having taken effect.
 Every transfer taken while the sample domain is in reset ends with ERROR and
 has no effect. The slave sees the
 release at most 8 clk_fabric cycles after rst_sample_n rises (3 sample cycles

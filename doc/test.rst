@@ -99,9 +99,10 @@ Crossings
 
 start_request is synchronized into clk_sample by dgm_sync in dgm_mbist_sync,
 which pulses mbist_start for one cycle on its rising edge and loads
-mbist_select from start_select in the same cycle. start_select changes only
-on the TCK edge that raises start_request, so it has been stable for at least
-one sample period when it is loaded. Controller i starts on mbist_start with
+mbist_select from start_select in the same cycle. start_select has no reset
+and changes only on the TCK edge that raises start_request, so it has been
+stable for at least one sample period when it is loaded, also when a TAP reset
+has cleared start_request since. Controller i starts on mbist_start with
 mbist_select[i] = 1.
 
 The status travels back through dgm_sync on tck. busy is the OR of the five
@@ -247,7 +248,9 @@ Resets
 
 A TAP reset (trst_n low for at least one TCK period) puts the TAP in
 Test-Logic-Reset with IDCODE selected and start_request at 0. It does not stop
-a test that is running, and it starts none. The status is read again through
+a test that is running, and it starts none. A start request written up to 3
+sample cycles before the reset starts either the controllers that it selects
+or none, since start_select has no reset and keeps the written select. The status is read again through
 the synchronizers after the reset. Test-Logic-Reset reached through TMS leaves
 start_request as it is.
 

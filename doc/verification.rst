@@ -97,8 +97,13 @@ resets       sample reset at its minimum length cutting a transfer   R2, R17
              write and a read on the first cycle after it, TAP
              reset, both resets together at four release phases
              with a write on the first cycle (ERROR and no effect,
-             or effect), then every channel from reset through
-             random samples against the model
+             or effect), a seed row and a gain-table entry read
+             with a sample reset falling at each nanosecond of the
+             last 60 ns of the read on both clock phases, 20 to
+             40 ns low (a read that ends OKAY returns the word;
+             ERROR and OKAY after the reset both seen), then every
+             channel from reset through random samples against the
+             model
 reload       bias step change and row rewrite with the estimator     R3, R14, R15
              converged, two reloads back to back, sixteen reloads
              without pairs (tag wrap), bias step writes at every

@@ -111,7 +111,7 @@ reason = "bridge request and acknowledge, four-phase, each through a two-stage s
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.u_fabric.req_addr", "u_bridge.u_fabric.req_write", "u_bridge.u_fabric.req_wdata", "u_bridge.u_sample.ack_rdata"]
-reason = "address, write data and read data are held from the request until the acknowledge, and taken on the synchronized handshake"
+reason = "address and write data are loaded as the request rises and read data as the acknowledge rises; none has a reset, each is held until the next transfer loads it, and each is taken on the synchronized handshake, also in the cycles in which a reset of the sending side has cleared the handshake but not yet reached the receiving side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,7 +121,7 @@ reason = "memory test start from the tap, through a two-stage synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.start_select"]
-reason = "controller select is held with the start request and taken on the synchronized request's rising edge"
+reason = "controller select is loaded as the start request rises and has no reset, so it is held until the next start request, also through a TAP reset, and taken on the synchronized request's rising edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2529,7 +2529,89 @@ module dgm_tb;
     tap_check_basic();
     for (int k = 0; k < 4; k++)
       both_resets(k);
+    // a seed row and a gain-table entry, each read while a sample reset cuts the read
+    cut_read_sweep(16'h0400 + 16'(4 * 110), 32'h0000_54F5);
+    gain_table_gain[2][128][0] = 'hBCDD;
+    gain_table_offset[2][128][0] = 'h26BC;
+    cut_read_sweep(part_base(2) + 16'h1000 + 16'(8 * 128), 32'h26BC_BCDD);
     datapath_after_reset();
+  endtask
+
+  // A read of a word other than 0, with rst_sample_n falling at each nanosecond from 60 ns
+  // before the end of the longest uncut read to 2 ns after it, once for each phase of
+  // clk_sample against clk_fabric, and low for 20 to 40 ns. The RLS engine is halted by the
+  // earlier resets. A read that ends OKAY must return the word; the sweep must see reads that
+  // end with ERROR and reads that end OKAY after the reset fell.
+  task automatic cut_read_sweep(input logic [15:0] addr, input logic [31:0] expected);
+    logic [31:0] word;
+    bit error;
+    realtime start;
+    realtime ended;
+    int longest_ns;
+    int low_ns;
+    int trials;
+    int ended_error;
+    int okay_cut;
+    int okay_after;
+    longest_ns = 0;
+    for (int k = 0; k < 4; k++) begin
+      ahb_write(addr, expected);
+      repeat (k % 2) @(posedge clk_fabric);
+      @(posedge clk_fabric);
+      #1;
+      start = $realtime;
+      ahb_transfer(1'b0, addr, 32'd0, word, error, 3'd2, 1'b1);
+      if (error || word !== expected)
+        fail($sformatf("uncut read of %04h gave %08h, ERROR %0d, expected %08h", addr, word, error, expected));
+      if (int'($realtime - start) > longest_ns)
+        longest_ns = int'($realtime - start);
+    end
+    trials = 0;
+    ended_error = 0;
+    okay_cut = 0;
+    okay_after = 0;
+    for (int at_ns = longest_ns - 60; at_ns <= longest_ns + 2; at_ns++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        ahb_write(addr, expected);
+        repeat (phase) @(posedge clk_fabric);
+        @(posedge clk_fabric);
+        #1;
+        start = $realtime;
+        low_ns = 20 + trials % 21;
+        trials++;
+        fork
+          begin
+            ahb_transfer(1'b0, addr, 32'd0, word, error, 3'd2, 1'b1);
+            ended = $realtime;
+          end
+          begin
+            #(at_ns);
+            for (int c = 0; c < N; c++)
+              mark_unknown(c, cyc, 32'h7FFF_FFFF);
+            rst_sample_n = 1'b0;
+            #(low_ns);
+            rst_sample_n = 1'b1;
+          end
+        join
+        if (error)
+          ended_error++;
+        else if (word !== expected)
+          fail($sformatf("read of %04h cut by a sample reset %0d ns after its start (%0d ns low, phase %0d) ended OKAY with %08h, expected %08h",
+                         addr, at_ns, low_ns, phase, word, expected));
+        else if (start + at_ns < ended)
+          okay_cut++;
+        else
+          okay_after++;
+        // the address phase of the next transfer starts 8 fabric cycles after the release
+        repeat (8) @(posedge clk_fabric);
+      end
+    end
+    $display("cut reads of %04h: %0d trials, uncut read %0d ns, %0d ERROR, %0d OKAY with the reset before the end, %0d OKAY after it",
+             addr, trials, longest_ns, ended_error, okay_cut, okay_after);
+    if (ended_error == 0 || okay_cut == 0)
+      fail($sformatf("the cut reads of %04h saw %0d ERROR and %0d OKAY with the reset before the end; both must occur",
+                     addr, ended_error, okay_cut));
+    ahb_expect(addr, expected);
   endtask
 
   // both resets at their minimum length, then a write on the first cycle that the fabric reset

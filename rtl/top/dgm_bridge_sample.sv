@@ -34,19 +34,27 @@ module dgm_bridge_sample (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending   <= 1'b0;
-      ack       <= 1'b0;
-      ack_rdata <= '0;
+      pending <= 1'b0;
+      ack     <= 1'b0;
     end else begin
       if (start) begin
         pending <= 1'b1;
       end else if (pending && done) begin
-        pending   <= 1'b0;
-        ack       <= 1'b1;
-        ack_rdata <= rdata;
+        pending <= 1'b0;
+        ack     <= 1'b1;
       end else if (ack && !req_sync) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  // The read data has no reset. A reset of this half clears ack at once, but
+  // the fabric half enters that reset two or three clk_fabric edges later and
+  // may still take the word on the acknowledge it has synchronized, so the
+  // word stays as it was read until the next transfer ends.
+  always_ff @(posedge clk) begin
+    if (pending && done) begin
+      ack_rdata <= rdata;
     end
   end
 

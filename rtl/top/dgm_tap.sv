@@ -155,12 +155,18 @@ module dgm_tap (
   always_ff @(posedge tck or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
       start_request <= 1'b0;
-      start_select  <= 5'b0;
     end else if (state == UPDATE_DR && select_mbist) begin
       start_request <= dr_shift[0];
-      if (dr_shift[0]) begin
-        start_select <= dr_shift[5:1];
-      end
+    end
+  end
+
+  // The select has no reset. A TAP reset clears start_request at once, but
+  // the sample side may already have synchronized the request and takes the
+  // select on its rising edge, so the select stays as written until the next
+  // start request.
+  always_ff @(posedge tck) begin
+    if (state == UPDATE_DR && select_mbist && dr_shift[0]) begin
+      start_select <= dr_shift[5:1];
     end
   end
 

@@ -85,6 +85,7 @@ module dgm_register_port_tb;
   int errors = 0;
   int checks = 0;
   int cut_count = 0;
+  int cut_okay_count = 0;
   int shortest [3] = '{1000, 1000, 1000};
   int longest [3] = '{0, 0, 0};
   int whole_count = 0;
@@ -801,7 +802,21 @@ module dgm_register_port_tb;
 
     if (cut) begin
       cut_count++;
-      check(!okay, $sformatf("transfer cut by the %s reset at step %0d ended OKAY", domain.name(), step));
+      if (domain == SAMPLE && okay) begin
+        // finished by the bridge before its fabric half entered the reset, on the second or
+        // third edge after the reset asserted: the slave ends it by the fourth, and a read
+        // returns the word that was read
+        cut_okay_count++;
+        check($realtime - 1 - asserted <= 4 * FABRIC_PERIOD,
+              $sformatf("transfer cut by the SAMPLE reset at step %0d ended OKAY %0t after the reset",
+                        step, $realtime - 1 - asserted));
+        if (!write) begin
+          check(rdata == previous, $sformatf("read of %h cut by the SAMPLE reset at step %0d ended OKAY with %h, expected %h",
+                                             address, step, rdata, previous));
+        end
+      end else begin
+        check(!okay, $sformatf("transfer cut by the %s reset at step %0d ended OKAY", domain.name(), step));
+      end
     end else if (okay && !write) begin
       check(rdata == previous, $sformatf("read previous a reset at step %0d gave %h", step, rdata));
     end else if (!okay) begin
@@ -924,8 +939,8 @@ module dgm_register_port_tb;
     endcase
 
     idle_cycles(4);
-    $display("transfers cut by a reset %0d, of which writes that took effect %0d; ended before the reset %0d",
-             cut_count, changed_count, whole_count);
+    $display("transfers cut by a reset %0d, of which ended OKAY by the bridge %0d, writes that took effect %0d; ended before the reset %0d",
+             cut_count, cut_okay_count, changed_count, whole_count);
     for (int kind = 0; kind < 3; kind++) begin
       $display("transfer length, %s: %0d to %0d cycles", kind == 0 ? "top registers" : (kind == 1 ? "tables" : "partitions"),
                shortest[kind], longest[kind]);
