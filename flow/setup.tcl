@@ -69,9 +69,14 @@ proc sram_view_copy {source target} {
     lappend kept {*}$pin
     set pin {}
   }
-  set file [open $target w]
+  # Runs side by side (the partition's three timing views) each write the
+  # copies: each writes its own file and renames it into place, so that no
+  # run reads a copy while another rewrites it.
+  set scratch $target.[pid]
+  set file [open $scratch w]
   puts -nonewline $file [join $kept "\n"]
   close $file
+  file rename -force $scratch $target
 }
 
 file mkdir $build/sram_views
