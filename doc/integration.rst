@@ -78,20 +78,19 @@ scan\_*        not used                     16 ns each way, tck
 ============== ============================ ================================
 
 The mean clock arrival that the budgets count from, at the block's clock
-pins, from sign-off's clocks check of the make signoff run of runs/027
-(4b4ce0a). The ADC input registers are built 0.3 ns ahead of it and the
-merged output registers 0.3 ns after it at the slow corner (0.22 ns early
-and 0.20 ns late on average as built with the flow's extraction, 0.09 and
-0.10 ns at fast; the earliest ADC register stands 0.38 ns ahead at
-sign-off):
+pins, from sign-off's clocks check of the make signoff run of runs/028
+(b752fe1). The ADC input registers are built ahead of it and the merged
+output registers after it: 0.14 ns early and 0.29 ns late on average at
+the slow corner as built with the flow's extraction, 0.09 and 0.11 ns at
+fast; the earliest ADC register stands 0.31 ns ahead at sign-off:
 
 ============== ========== ========== ==========
 clock, mode    slow       typical    fast
 ============== ========== ========== ==========
-clk_sample     3.419 ns   2.202 ns   1.520 ns
-clk_fabric     0.866 ns   0.553 ns   0.375 ns
-tck, func      3.375 ns   2.148 ns   1.459 ns
-tck, scan      3.294 ns   2.170 ns   1.529 ns
+clk_sample     3.423 ns   2.222 ns   1.546 ns
+clk_fabric     0.891 ns   0.564 ns   0.382 ns
+tck, func      3.345 ns   2.145 ns   1.468 ns
+tck, scan      3.492 ns   2.324 ns   1.653 ns
 ============== ========== ========== ==========
 
 Flat timing (scripts/flat_timing.tcl), which times the top with the
@@ -154,9 +153,9 @@ power only inside the block. The static drop at the peak workload (all
 eight channels in overlap, the RLS engine updating every slot) is
 budgeted at 1.6% of the supply, 1.0% in the top's grid and 0.6% in a
 partition; the chip's grid must hold the tap voltages within its own share.
-In the make signoff run of runs/027 (commit 4b4ce0a) the top's grid
-dropped 0.359% on VDD and 0.499% on VSS and a partition's 0.033% and
-0.025%, 0.392% and 0.524% together, with the taps held ideal.
+In the make signoff run of runs/028 (commit b752fe1) the top's grid
+dropped 0.342% on VDD and 0.508% on VSS and a partition's 0.033% and
+0.025%, 0.375% and 0.533% together, with the taps held ideal.
 
 Software bring-up
 -----------------

@@ -116,9 +116,12 @@ crossings                        16 of 16     16 of 16
 The worst setup path is u_rls.u_mult_d.partial_high[1] into
 u_rls.theta1_stage[12] (+0.268 ns), through an a22oi_1 on 92 fF (1.00 ns).
 The worst hold is u_tap.start_select[3] into u_mbist_sync.mbist_select[3]
-in the scan modes at fast, +0.6 ps, with a delay cell the flow put there
-already; in the functional modes that path is a crossing held to one
-sample period. The margin is positive but thin (README, Open items).
+in the scan modes at fast, +0.6 ps, past a delay cell that the flow's hold
+repair put there; the path is not among the 80 worst hold paths of the
+flow's ECO stage at fast (worst +0.06 ns, on the layout tool's
+extraction). In the functional modes the path is a crossing held to one
+sample period, and hold there is +0.026 ns. The margin is positive but
+thin (README, Open items).
 
 make signoff
 ------------
@@ -166,7 +169,12 @@ mutants, dgm_top all / control   29 of 30, 20 of 20   29 of 30, 20 of 20
 
 The flat timing of the make signoff step, on the flow's extraction, reads
 +0.52 / +0.11 ns at slow and +2.04 / +0.05 ns at fast in func and mbist,
-+1.58 / +0.11 and +2.38 / +0.05 ns in the scan modes. The one top mutant
++1.58 / +0.11 and +2.38 / +0.05 ns in the scan modes. Flat timing with sign-off's parasitics
+(scripts/flat_timing.tcl, each level's SPEF from its sign-off run, joined),
+run outside make signoff on the same build, passes: setup / hold +0.27 /
++0.17 ns at slow and +1.99 / +0.03 ns at fast in func and mbist, +1.68 /
++0.17 and +2.54 / +0.00 ns in the scan modes, where the worst hold is the
+same u_tap.start_select[3] path as at sign-off. The one top mutant
 that survives is the known clear of the memory test's fail flags
 (dgm_mbist_ctrl.sv line 118). The partition's views are the files of
 runs/027, so its view comparison (027_view_compare.txt) stands for them.

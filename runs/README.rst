@@ -290,3 +290,13 @@ last recorded sign-off run.
      - 0 (both)
      - 492,007 (dgm_part), 723,935 (dgm_top)
      - 2e65ff2 (alignment); 9cc1208 (antenna miss); 4b4ce0a (make signoff); 6573197 (make signoff, figures compared)
+   * - 028 bridge read data without reset, top laid out again, make signoff
+     - dgm_top (dgm_part as in 027)
+     - sign-off preview of the first layout: slack, electrical, clocks and crossings passed; make signoff at 1925082 stopped at the partition's fast view (bus error of the layout tool); make signoff at b752fe1 (SRAM view copies renamed into place): every level and own check passed
+     - +0.887 (dgm_part), +0.268 (dgm_top)
+     - 0
+     - +0.079 (dgm_part), +0.0006 (dgm_top)
+     - none short
+     - 0 (both)
+     - 492,007 (dgm_part), 754,910 (dgm_top)
+     - 1925082 (mend); b752fe1 (make signoff)

@@ -15,8 +15,8 @@ SRAMs in all.
 
 The picture is drawn by scripts/layout_picture.tcl into build/pictures
 (`make drawings`, which make signoff runs; `make pictures` copies it here)
-from the top's final DEF of the make signoff run of runs/027 (commit
-4b4ce0a). The power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
+from the top's final DEF of the make signoff run of runs/028 (commit
+b752fe1). The power grid, TopMetal1 and TopMetal2 are left out, and the signal routing on
 Metal1 to Metal5 is drawn dim grey.
 
 ## Status
@@ -26,25 +26,25 @@ After release 1.1.2 four faults were mended in the RTL of both levels
 pairs, the RLS engine keeps a reload that an abandoned update took, TRACE
 counts update_count on the edge that moves trace_pointer, and each
 domain's reset reaches the other half of the bridge through a plain
-synchronizer on that half's clock. The RTL last changed at 453ebaf. Both
-levels were laid out again by the flow from the mended RTL; no ECO script
-or metal-change patch was made for the mends, and none of an earlier
-layout is in the tree. One `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of 4b4ce0a, placed beside the project's checkout, ended "every
-level and check passed" in 4,983 s: dgm_part SIGNOFF PASS (29 checks, the
-pin-level bench included) and dgm_top SIGNOFF PASS (30 checks), with scan
-shift, memory BIST, the four-state check, hold-buffer area, flat timing,
-the clock table, the scan link check, the summed static drop and the
-hand-off views passing (runs/027, 027_make_signoff.txt). The hand-off
-manifests' SHA-256 are 63643648…55f9 (dgm_part/manifest.txt) and
-f0b282ec…b4ad (dgm_top/manifest.txt); both name 4b4ce0a without
-uncommitted changes. A second `make signoff`, without --record, from a
-clean clone of 6573197 (4b4ce0a with these records) compared each level's
-figures with runs/signoff.csv and ended "every level and check passed" in
-5,002 s: dgm_part SIGNOFF PASS (30 checks) and dgm_top SIGNOFF PASS (31
-checks), with both final DEFs the same files as the first run's. No
-release run was made on either build, and no release has been cut from
-them.
+synchronizer on that half's clock. That last mend let a read cut by a
+sample reset in its last cycles end OKAY with the word 0, and it was
+mended in turn at the top (runs/028): the words that cross the bridge and
+the TAP's memory test select have no reset, so that a read that the
+bridge finishes while a sample reset reaches its fabric half ends OKAY
+with the word read. The RTL last changed at 1925082. For the last mend the top was laid out
+again by the flow; the partition's layout is the one of runs/027 (the same
+final DEF). No ECO script or metal-change patch was made for the mends,
+and none of an earlier layout is in the tree. One `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of b752fe1, placed beside the
+project's checkout, ended "every level and check passed" in 4,861 s:
+dgm_part SIGNOFF PASS (29 checks, the pin-level bench included) and
+dgm_top SIGNOFF PASS (30 checks), with scan shift, memory BIST, the
+four-state check, hold-buffer area, flat timing, the clock table, the scan
+link check, the summed static drop and the hand-off views passing (runs/028,
+028_make_signoff.txt). The hand-off manifests' SHA-256 are c043d239…992d
+(dgm_part/manifest.txt) and 45273666…a7a8 (dgm_top/manifest.txt); both
+name b752fe1 without uncommitted changes. No release run was made on
+this build, and no release has been cut from it.
 
 Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
 make signoff was rebuilt bit for bit at f04f56d, runs/026) holds the RTL
@@ -63,35 +63,35 @@ them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared; 30 with the recorded figures compared) | runs/027, 4b4ce0a; 6573197 |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared; 31 with the recorded figures compared) | runs/027, 4b4ce0a; 6573197 |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,983 s; again with the figures compared, 5,002 s, the same final DEFs | runs/027, 4b4ce0a; 6573197 |
-| dgm_top setup / hold slack, sign-off | at least 0 | +0.264 / +0.027 ns (release 1.1.2: +0.165 / +0.006 ns) | runs/027, 4b4ce0a |
-| dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/027, 4b4ce0a |
-| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns) | runs/027_view_compare.txt, runs/027, 4b4ce0a |
-| tck port skew, scan modes, slow / fast | 1.2 ns | 0.464 / 0.293 ns | runs/027, 4b4ce0a |
-| clk_sample port skew, slow | 0.5 ns | 0.384 ns (i/o inputs built early, outputs late) | runs/027, 4b4ce0a |
-| static drop, VDD / VSS, dgm_part | 0.6% | 0.033% / 0.025% | runs/027, 4b4ce0a |
-| static drop, VDD / VSS, dgm_top | 1.0% | 0.359% / 0.499% | runs/027, 4b4ce0a |
-| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.392% / 0.524% (0.490% / 0.655%) | runs/027, 4b4ce0a |
-| power at the peak workload | | 200.7 mW, each partition at its own run's 33.40 mW | runs/027, 4b4ce0a |
-| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.847% (440 cells) / 0.582% (235 cells) | runs/027, 4b4ce0a |
-| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.58 / +0.05 ns at worst); sign-off's parasitics: pass (+0.26 / +0.03 ns) | runs/027, 4b4ce0a |
-| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/027, 4b4ce0a |
-| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/027, 4b4ce0a |
-| hand-off views, both levels | written and checked | pass | runs/027, 4b4ce0a |
-| dgm_top DRC markers, router violations | none | 0 / 0 | runs/027, 4b4ce0a |
-| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/027, 4b4ce0a |
-| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/027, 4b4ce0a |
-| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/027, 4b4ce0a |
-| equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 379 of 16,403 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/027, 4b4ce0a |
-| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/027, 4b4ce0a |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared) | runs/028, b752fe1 |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared) | runs/028, b752fe1 |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,861 s | runs/028, b752fe1 |
+| dgm_top setup / hold slack, sign-off | at least 0 | +0.268 / +0.0006 ns (runs/027: +0.264 / +0.027 ns); hold +0.026 ns in the functional modes | runs/028, b752fe1 |
+| dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/028, b752fe1 |
+| partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the views of runs/028 are the same files | runs/027_view_compare.txt, runs/027, 4b4ce0a |
+| tck port skew, scan modes, slow / fast | 1.2 ns | 0.398 / 0.283 ns | runs/028, b752fe1 |
+| clk_sample port skew, slow | 0.5 ns | 0.312 ns (i/o inputs built early, outputs late) | runs/028, b752fe1 |
+| static drop, VDD / VSS, dgm_part | 0.6% | 0.033% / 0.025% | runs/028, b752fe1 |
+| static drop, VDD / VSS, dgm_top | 1.0% | 0.342% / 0.508% | runs/028, b752fe1 |
+| summed static drop, VDD / VSS | 1.6% (2% at 1.25 times the peak) | 0.375% / 0.533% (0.469% / 0.667%) | runs/028, b752fe1 |
+| power at the peak workload | | 202.7 mW, each partition at its own run's 33.40 mW | runs/028, b752fe1 |
+| hold buffers, dgm_top / dgm_part | under 2% of cell area | 0.862% (475 cells) / 0.582% (235 cells) | runs/028, b752fe1 |
+| flat timing, every mode, slow and fast | at least 0 | flow's extraction: pass (+0.52 / +0.05 ns at worst); sign-off's parasitics: pass (+0.27 / +0.00 ns; the hold is the +0.6 ps scan-mode path under Open items) | runs/028, b752fe1 |
+| scan shift, memory BIST, four-state check on final netlists | pass | pass (16 chains, 18 SRAMs) | runs/028, b752fe1 |
+| scan link check (proof of the functional false paths) | pass | pass, 16 of 16 scan inputs of the partition and 16 of 16 scan outputs of u_part1 | runs/028, b752fe1 |
+| hand-off views, both levels | written and checked | pass | runs/028, b752fe1 |
+| dgm_top DRC markers, router violations | none | 0 / 0 | runs/028, b752fe1 |
+| dgm_top global route | no overflow | finished with no gcell edge short; detailed routing clean | runs/028, b752fe1 |
+| merged throughput | at least 1,200 Msample/s | 1,200 | bench workload, runs/028, b752fe1 |
+| latency, HG in to merged out | at most 14 cycles | 14, every channel | bench workload, runs/028, b752fe1 |
+| equivalence, last netlist against RTL | proved | proved at both levels by the project's equivalence step (tools/equiv.py, make ci); sign-off's equiv proves the last netlist against the synthesized one, and its rtl check the synthesized top against the RTL except 344 of 16,403 compare points in the RLS engine, which rest on 64 random runs of 20,000 cycles (signoff/pending, rtl_proof) | runs/028, b752fe1; make ci at 1925082 |
+| die area | at most 7 mm2 | 6.986 mm2 (3,924.00 x 1,780.38 um); dgm_part 1.3126 mm2 | runs/028, b752fe1 |
 | outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 sign-off on t13 reads setup -0.445 ns in the RLS engine, -1.721 ns into scan_out[6] and static drop 1.288% / 1.183%, with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
-| cells, synthesized (sign-off's count) | about 128,000 | 137,304 (4 x 23,525 + 43,204) | runs/027, 4b4ce0a |
-| scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/027, 4b4ce0a |
-| mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/027, 4b4ce0a |
-| mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/027, 4b4ce0a |
-| CI, clean clone | about 30 min | 13 min 16 s, beside a make signoff run (4b4ce0a: 13 min 21 s) | 6573197 |
+| cells, synthesized (sign-off's count) | about 128,000 | 136,666 (4 x 23,525 + 42,566) | runs/028, b752fe1 |
+| scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/028, b752fe1 |
+| mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/028, b752fe1 |
+| mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/028, b752fe1 |
+| CI, clean clone | about 30 min | 13 min 23 s, beside a make signoff run | 1925082 |
 
 ## Building and testing
 
@@ -108,8 +108,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of 6573197 passed .ci/run with an empty HOME in 13 min 16 s, beside a
-make signoff run (runs/027; 4b4ce0a: 13 min 21 s).
+clone of 1925082 passed .ci/run with an empty HOME in 13 min 23 s, beside a
+make signoff run (runs/028).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
@@ -157,7 +157,7 @@ commit, noting uncommitted changes. Nothing built is committed.
 | abstract | LEVEL.lef | partition: the views run at the slow corner, supply pins its TopMetal1 straps; top: scripts/handoff/top_abstract.tcl, supply pins the five TopMetal2 taps of each rail, each open to the north edge; abstract_check.txt: pins, obstructions over every wire, nothing past the layout |
 | timing | LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib | one views run per corner; abstract_check.txt: each corner one cell with the abstract's pins, no two corners alike |
 | constraints | constraints/, modes.txt, sdc/LEVEL_MODE.sdc | the SDC of each sign-off mode with the files it sources, and each mode resolved on the routed layout so that it needs no helper script |
-| scan chains | LEVEL_chains.json | scripts/handoff/chain_definitions.py |
+| scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/028, b752fe1 |
 | simulations | simulations.txt | scan shift through every chain and, at the top, March C- on all 18 SRAMs from the TAP, on the final netlists |
 
 Each chain entry gives the scan-in and scan-out pins, the length and the
@@ -203,13 +203,23 @@ signoff/pending lists each miss with its figure and cause. The rest:
   further layouts stopped at global route (t14) and at the route stage's
   floor (t15). DRC, LVS and the own checks were not run on the column.
 - The top's worst setup path at sign-off is in the RLS engine,
-  u_rls.d_theta_q[10] into theta1_stage[25] (+0.264 ns), through a
-  one-drive buffer on 245 fF and an xor2_1 on 87 fF (runs/027).
+  u_rls.u_mult_d.partial_high[1] into theta1_stage[12] (+0.268 ns),
+  through an a22oi_1 on 92 fF (1.00 ns) (runs/028).
+- The top's worst hold at sign-off is +0.6 ps, u_tap.start_select[3] into
+  u_mbist_sync.mbist_select[3] in the scan modes at the fast corner, past
+  a delay cell that the flow's hold repair put there. The path is not
+  among the 80 worst hold paths of the flow's ECO stage at fast (worst
+  +0.06 ns), which read the layout tool's extraction. The functional
+  modes hold +0.026 ns (runs/028).
 - The flow's extraction at the top is the layout tool's, so the ECO
-  stage's slack and sign-off's part on the same layout: +0.578 against
-  +0.264 ns (setup, slow) on the layout of runs/027, where the long nets of
+  stage's slack and sign-off's part on the same layout: +0.517 against
+  +0.268 ns (setup, slow) on the layout of runs/028, where the long nets of
   the RLS engine weigh more in sign-off's extraction; the margins hold it.
   The views are timed on sign-off's extraction instead.
+- The top's layout of runs/028 has 4.3% more cell area and 8.9% more wire
+  than that of runs/027 from a netlist 638 cells smaller; placement's
+  repair inserted 484 buffers where it inserted 64. The cause was not
+  analysed.
 - The flow's constraints time the scan links between partitions on the
   sample clock's half period, which no sign-off mode does; the flow's
   clock tree and route stages still repair them, while the stage figures,
@@ -222,7 +232,7 @@ signoff/pending lists each miss with its figure and cause. The rest:
   and sign-off missed setup by 0.40 ns in the RLS engine, for a cause not
   found (runs/022).
 - The top holds about 43,000 cells against the planned 32,000, almost all in
-  the RLS engine (runs/001, runs/027); the die is 6.986 mm2 of the 7 mm2
+  the RLS engine (runs/001, runs/028); the die is 6.986 mm2 of the 7 mm2
   allowed.
 - At this size the top's DRC leaves out the kit's extra rules, as a release
   does; the partition's runs take them in.
@@ -232,3 +242,17 @@ signoff/pending lists each miss with its figure and cause. The rest:
   (Verification, Mutants). Four partition mutants that the top never
   shows are caught by the partition's pin-level bench, which a release
   does not count (runs/026).
+- The register-port unit bench (tests/unit/top/run.sh) fails its two
+  short_reset runs: with each reset pulsed for 0.5 ns, below the 20 ns
+  minimum, a write to 0x8010 ends OKAY without effect. A sample reset that
+  short can end before any clk_fabric edge sees it, so the fabric half of
+  the bridge never enters it while the sample half has been cleared. The
+  other ten runs pass. No make target runs the unit benches, so neither
+  make ci nor make signoff shows this (runs/028).
+- A sample reset clears each memory test controller's done and fail flags
+  at once, and the TAP reads them through a synchronizer each. A status
+  read whose capture meets that reset can show done without the fail that
+  was there, a pass that was never the result; the interface's rule that a
+  status with done also shows the final fail holds only away from a
+  sample reset. No test shows it, since the simulators change both flags
+  at one instant. It is not mended (runs/028).
