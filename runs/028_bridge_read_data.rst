@@ -179,4 +179,3 @@ that survives is the known clear of the memory test's fail flags
 (dgm_mbist_ctrl.sv line 118). The partition's views are the files of
 runs/027, so its view comparison (027_view_compare.txt) stands for them.
 
-RESULT
