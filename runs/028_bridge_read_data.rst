@@ -30,7 +30,8 @@ ERROR and reads that end OKAY after the reset fell (scripts/bench.sh and
 scripts/bench_ch1.sh, Verilator).
 
 On the RTL of 4988413 the run fails at CHANNELS = 2 and at CHANNELS = 1,
-with the same first lines at both::
+with the same messages at both (the times differ; these are CHANNELS =
+2's)::
 
     BENCH FAIL 58793000 ns: read of 05b8 cut by a sample reset 99 ns after
       its start (38 ns low, phase 0) ended OKAY with 00000000, expected
@@ -68,14 +69,17 @@ against the interface's minimum of 20 ns, fail on both RTLs::
 
     write to 8010 not seen
 
-They stay in the bench as a listed miss (README, Open items): a sample
-reset that short can end before any clk_fabric edge sees it, so the fabric
-half never enters it while the sample half has been cleared.
+They stay in the bench as a listed miss (README, Open items). The cause
+is reasoned, not traced: the top's internal sample reset of so short a
+pulse lasts two to three sample cycles, which a clk_fabric edge can miss,
+so the fabric half never enters it while the sample half has been
+cleared.
 
 The TAP change has no test that fails before it: a select cleared before
 it is taken starts no controller, which the pins cannot tell from a
 request cut by the reset; the hazard it removes is the metastable capture
-of five bits. The memory BIST and scan runs of the bench pass with it.
+of five bits. The mbist run of the bench, and the scan shift and BIST
+simulations of make signoff on the final netlist, pass with it.
 
 Layout
 ------

@@ -244,10 +244,11 @@ signoff/pending lists each miss with its figure and cause. The rest:
   does not count (runs/026).
 - The register-port unit bench (tests/unit/top/run.sh) fails its two
   short_reset runs: with each reset pulsed for 0.5 ns, below the 20 ns
-  minimum, a write to 0x8010 ends OKAY without effect. A sample reset that
-  short can end before any clk_fabric edge sees it, so the fabric half of
-  the bridge never enters it while the sample half has been cleared. The
-  other ten runs pass. No make target runs the unit benches, so neither
+  minimum, a write to 0x8010 ends OKAY without effect. The cause is
+  reasoned, not traced: the internal sample reset of so short a pulse
+  lasts two to three sample cycles, which a clk_fabric edge can miss, so
+  the fabric half of the bridge never enters it while the sample half has
+  been cleared. The other ten runs pass. No make target runs the unit benches, so neither
   make ci nor make signoff shows this (runs/028).
 - A sample reset clears each memory test controller's done and fail flags
   at once, and the TAP reads them through a synchronizer each. A status
