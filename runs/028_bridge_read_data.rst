@@ -71,7 +71,7 @@ against the interface's minimum of 20 ns, fail on both RTLs::
 
 They stay in the bench as a listed miss (README, Open items). The cause
 is reasoned, not traced: the top's internal sample reset of so short a
-pulse lasts two to three sample cycles, which a clk_fabric edge can miss,
+pulse lasts at most about two sample cycles, which a clk_fabric edge can miss,
 so the fabric half never enters it while the sample half has been
 cleared.
 

@@ -246,7 +246,7 @@ signoff/pending lists each miss with its figure and cause. The rest:
   short_reset runs: with each reset pulsed for 0.5 ns, below the 20 ns
   minimum, a write to 0x8010 ends OKAY without effect. The cause is
   reasoned, not traced: the internal sample reset of so short a pulse
-  lasts two to three sample cycles, which a clk_fabric edge can miss, so
+  lasts at most about two sample cycles, which a clk_fabric edge can miss, so
   the fabric half of the bridge never enters it while the sample half has
   been cleared. The other ten runs pass. No make target runs the unit benches, so neither
   make ci nor make signoff shows this (runs/028).
