@@ -151,6 +151,12 @@ area, flat timing, the clock table, the scan link check, the summed static
 drop and the hand-off views passing (028_make_signoff.txt). Both final
 DEFs are the files of the trial build above: the partition's cbb59ec3...
 (runs/027's), the top's 1a119370.... Its figures are in runs/signoff.csv.
+A second make signoff, without --record, from a clean clone of a1c5dd1
+(b752fe1 with these records) compared each level's figures with
+runs/signoff.csv (record: 17 of 17 items at each level) and ended "every
+level and check passed" in 4,805 s: dgm_part SIGNOFF PASS (30 checks),
+dgm_top SIGNOFF PASS (31 checks), with both final DEFs the same files as
+the first run's. No --release run was made on either build.
 
 ================================ ==================== ====================
 sign-off figure                  runs/027, 4b4ce0a    this run, b752fe1
@@ -183,3 +189,7 @@ that survives is the known clear of the memory test's fail flags
 (dgm_mbist_ctrl.sv line 118). The partition's views are the files of
 runs/027, so its view comparison (027_view_compare.txt) stands for them.
 
+
+CI (.ci/run) on clean clones with an empty HOME and an empty environment
+but PATH and PDK_ROOT passed at 1925082 in 803 s and at 239a959 in 749 s,
+each beside a make signoff run.

@@ -299,4 +299,4 @@ last recorded sign-off run.
      - none short
      - 0 (both)
      - 492,007 (dgm_part), 754,910 (dgm_top)
-     - 1925082 (mend); b752fe1 (make signoff)
+     - 1925082 (mend); b752fe1 (make signoff); a1c5dd1 (make signoff, figures compared)

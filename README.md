@@ -43,8 +43,13 @@ four-state check, hold-buffer area, flat timing, the clock table, the scan
 link check, the summed static drop and the hand-off views passing (runs/028,
 028_make_signoff.txt). The hand-off manifests' SHA-256 are c043d239…992d
 (dgm_part/manifest.txt) and 45273666…a7a8 (dgm_top/manifest.txt); both
-name b752fe1 without uncommitted changes. No release run was made on
-this build, and no release has been cut from it.
+name b752fe1 without uncommitted changes. A second `make signoff`, without
+--record, from a clean clone of a1c5dd1 (b752fe1 with these records)
+compared each level's figures with runs/signoff.csv and ended "every level
+and check passed" in 4,805 s: dgm_part SIGNOFF PASS (30 checks) and dgm_top
+SIGNOFF PASS (31 checks), with both final DEFs the same files as the first
+run's. No release run was made on either build, and no release has been
+cut from them.
 
 Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
 make signoff was rebuilt bit for bit at f04f56d, runs/026) holds the RTL
@@ -63,9 +68,9 @@ them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared) | runs/028, b752fe1 |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared) | runs/028, b752fe1 |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,861 s | runs/028, b752fe1 |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared; 30 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1 |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared; 31 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1 |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,861 s; again with the figures compared, 4,805 s, the same final DEFs | runs/028, b752fe1; a1c5dd1 |
 | dgm_top setup / hold slack, sign-off | at least 0 | +0.268 / +0.0006 ns (runs/027: +0.264 / +0.027 ns); hold +0.026 ns in the functional modes | runs/028, b752fe1 |
 | dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/028, b752fe1 |
 | partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the views of runs/028 are the same files | runs/027_view_compare.txt, runs/027, 4b4ce0a |
@@ -91,7 +96,7 @@ them.
 | scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/028, b752fe1 |
 | mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/028, b752fe1 |
 | mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/028, b752fe1 |
-| CI, clean clone | about 30 min | 13 min 23 s, beside a make signoff run | 1925082 |
+| CI, clean clone | about 30 min | 12 min 29 s, beside a make signoff run (1925082: 13 min 23 s) | 239a959 |
 
 ## Building and testing
 
@@ -108,8 +113,8 @@ of each routed layout, and the floorplan and scan check. The front-end
 checks need no layout, so they run beside the flow, three jobs at a time,
 each at its pinned thread count. .ci/run installs the Debian packages
 (make, git, coreutils) and the KLayout module that the build uses. A clean
-clone of 1925082 passed .ci/run with an empty HOME in 13 min 23 s, beside a
-make signoff run (runs/028).
+clone of 239a959 passed .ci/run with an empty HOME in 12 min 29 s, beside a
+make signoff run (runs/028; 1925082: 13 min 23 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off at each level and the project's own checks on the final
