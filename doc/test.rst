@@ -250,9 +250,9 @@ A TAP reset (trst_n low for at least one TCK period) puts the TAP in
 Test-Logic-Reset with IDCODE selected and start_request at 0. It does not stop
 a test that is running, and it starts none. A start request written up to 3
 sample cycles before the reset starts either the controllers that it selects
-or none, since start_select has no reset and keeps the written select. The status is read again through
-the synchronizers after the reset. Test-Logic-Reset reached through TMS leaves
-start_request as it is.
+or none, since start_select has no reset and keeps the written select. The
+status is read again through the synchronizers after the reset.
+Test-Logic-Reset reached through TMS leaves start_request as it is.
 
 A sample-domain reset stops every controller at once: bist_en and bist_hold
 fall with the reset, and done and fail are cleared. The SRAMs then hold

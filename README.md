@@ -31,9 +31,9 @@ sample reset in its last cycles end OKAY with the word 0, and it was
 mended in turn at the top (runs/028): the words that cross the bridge and
 the TAP's memory test select have no reset, so that a read that the
 bridge finishes while a sample reset reaches its fabric half ends OKAY
-with the word read. The RTL last changed at 1925082. For the last mend the top was laid out
-again by the flow; the partition's layout is the one of runs/027 (the same
-final DEF). No ECO script or metal-change patch was made for the mends,
+with the word read. The RTL last changed at 1925082. For the last mend
+the top was laid out again by the flow; the partition's layout is the one
+of runs/027 (the same final DEF). No ECO script or metal-change patch was made for the mends,
 and none of an earlier layout is in the tree. One `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of b752fe1, placed beside the
 project's checkout, ended "every level and check passed" in 4,861 s:
