@@ -142,7 +142,10 @@ frozen       unfrozen window read (0) and trace read, frozen trace   R8
              held at 256
 covariance   constant overlap input with m = 4 until the bound       R16
              acts, then a step in gain and offset, checked on the
-             trace
+             trace; then lambda_m 0, 3, 1, 15, 2, 13, 14, 4 and 12,
+             each written while the engine is dry and followed by a
+             step in gain and offset, every update checked on the
+             trace against m clamped to 4 to 12
 vectors      the bench's arithmetic against the reference models'
              vectors
 ============ ======================================================= ==============
@@ -208,6 +211,17 @@ tap 1 magnitude, 390, gives the radix-4 digit 011 at multiplier bits 3:1 and
 9:7. Bit 11 of entry 10 stuck at 0, the digit 011 at bits 3:1 lost, and the
 digit at bits 9:7 decoded against 001 instead of 011, all in a scratch copy of
 the RTL, each made the run fail on the first checked samples.
+
+The covariance run ends with the forgetting exponent's clamp: lambda_m is set
+below 4 and above 12 as well as to 4 and 12, and each value runs for 250
+sample cycles after a step of 6% in gain and 15 in offset, so that every
+channel's 13 or 14 updates move the estimate by much more than a gain or
+offset word's step. The model takes m clamped to 4 to 12. In a scratch copy
+of the RTL, the low clamp giving m = 3 failed the run at the first update
+with lambda_m = 0, the high clamp giving m = 11 at the first with
+lambda_m = 15, and the high clamp starting above 13 instead of 12 at the
+first with lambda_m = 13. Before this step, lambda_m never left 4 to 12 in
+any run, so no output could tell a wrong clamp.
 
 The registers run ends with a search for the start cycle at which a write of
 coefficient row 20 stops being dropped by a memory test of u_part0, and tries

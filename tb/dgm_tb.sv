@@ -1746,6 +1746,7 @@ module dgm_tb;
   endtask
 
   task automatic run_covariance();
+    watchdog_us = 800.0;
     bring_up(1'b1);
     for (int c = 0; c < N; c++) begin
       gen_mode[c] = GEN_CONSTANT;
@@ -1776,6 +1777,34 @@ module dgm_tb;
       if (gain_word(model_state[c].theta1) < gen_gain[c] / 2 || gain_word(model_state[c].theta1) > gen_gain[c] * 2)
         fail($sformatf("channel %0d gain estimate %04h is far from %04h after the step", c,
                        gain_word(model_state[c].theta1), gen_gain[c]));
+    end
+    check_lambda_clamp();
+  endtask
+
+  // lambda_m outside 4 to 12: the engine runs with m clamped to 4 or 12. Each register value
+  // is written while the engine is dry (windows frozen, trace read) and runs after a step in
+  // gain and offset, so the updates move the estimate and the forgetting factor sets how far.
+  // Write-back is off, so the merged output keeps its last working values.
+  task automatic check_lambda_clamp();
+    int values[9] = '{0, 3, 1, 15, 2, 13, 14, 4, 12};
+    int updates;
+    wb_on = 1'b0;
+    foreach (values[k]) begin
+      lambda_m = values[k];
+      reg_top_control(1'b1, 1'b0, lambda_m, 1'b0);
+      for (int c = 0; c < N; c++) begin
+        gen_gain[c] = (true_gain(c) * ((k % 2 == 0) ? 94 : 106)) / 100;
+        gen_offset[c] = true_offset(c) + ((k % 2 == 0) ? 15 : -15);
+        reg_window_freeze(c, 1'b0);
+      end
+      updates = trace_updates;
+      wait_sample(250);
+      read_and_check_trace(1'b1, 1'b0);
+      if (trace_updates - updates < 4 * N)
+        fail($sformatf("lambda_m %0d: %0d updates, fewer than four a channel", lambda_m,
+                       trace_updates - updates));
+      $display("lambda_m %0d: %0d updates checked against the model with m = %0d", lambda_m,
+               trace_updates - updates, effective_m(lambda_m));
     end
   endtask
 
