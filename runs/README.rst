@@ -300,3 +300,13 @@ last recorded sign-off run.
      - 0 (both)
      - 492,007 (dgm_part), 754,910 (dgm_top)
      - 1925082 (mend); b752fe1 (make signoff); a1c5dd1 (make signoff, figures compared)
+   * - 029 the forgetting exponent's clamp under test, make signoff
+     - testbench only (layouts as in 028)
+     - covariance run with lambda_m outside 4 to 12 fails on three clamp faults in scratch copies and passes on the RTL; make signoff at d841a50, figures compared: every level and own check passed, same final DEFs as 028
+     - +0.887 (dgm_part), +0.268 (dgm_top)
+     - 0
+     - +0.079 (dgm_part), +0.0006 (dgm_top)
+     - none short
+     - 0 (both)
+     - 492,007 (dgm_part), 754,910 (dgm_top)
+     - d841a50 (test; make signoff)

@@ -51,6 +51,15 @@ SIGNOFF PASS (31 checks), with both final DEFs the same files as the first
 run's. No release run was made on either build, and no release has been
 cut from them.
 
+The top-level testbench's covariance run now also sets lambda_m below 4
+and above 12 and checks every update against the model with m clamped to 4
+to 12 (d841a50, runs/029); before it, no run left 4 to 12 and a wrong
+clamp passed every test. The RTL and the layouts did not change. A
+`make signoff`, without --record, from a clean clone of d841a50 compared
+the recorded figures and ended "every level and check passed" in 6,361 s:
+dgm_part SIGNOFF PASS (30 checks) and dgm_top SIGNOFF PASS (31 checks),
+with both final DEFs the files of runs/028 (029_make_signoff.txt).
+
 Release 1.1.2 (cut from the make signoff build of 05b02ef, runs/025; its
 make signoff was rebuilt bit for bit at f04f56d, runs/026) holds the RTL
 with the four faults. Release 1.1.1 was b4604b7 (runs/024), release 1.1
@@ -68,9 +77,9 @@ them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared; 30 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1 |
-| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared; 31 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1 |
-| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,861 s; again with the figures compared, 4,805 s, the same final DEFs | runs/028, b752fe1; a1c5dd1 |
+| dgm_part sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock compared; 30 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1; runs/029, d841a50 |
+| dgm_top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, lock compared; 31 with the recorded figures compared) | runs/028, b752fe1; a1c5dd1; runs/029, d841a50 |
+| make signoff, clean clone | SIGNOFF PASS at both levels and every own check | every level and check passed, 4,861 s; again with the figures compared, 4,805 s, and after the testbench change 6,361 s (beside CI), the same final DEFs | runs/028, b752fe1; a1c5dd1; runs/029, d841a50 |
 | dgm_top setup / hold slack, sign-off | at least 0 | +0.268 / +0.0006 ns (runs/027: +0.264 / +0.027 ns); hold +0.026 ns in the functional modes | runs/028, b752fe1 |
 | dgm_part setup / hold slack, sign-off | at least 0 | +0.887 / +0.079 ns (release 1.1.2: +0.800 / +0.059 ns) | runs/028, b752fe1 |
 | partition view against flat timing, every pin | optimistic by 20 ps at most | +0.016 ns at most, no pin flagged (release 1.1: 648 of 654 pins, up to 4.7 ns); the views of runs/028 are the same files | runs/027_view_compare.txt, runs/027, 4b4ce0a |
@@ -94,9 +103,9 @@ them.
 | outline | about 2.5:1 | 2.20:1; column outlines at 2.4 to 2.6:1 not closed (at 2.40:1 sign-off on t13 reads setup -0.445 ns in the RLS engine, -1.721 ns into scan_out[6] and static drop 1.288% / 1.183%, with hold, the lockup links and the port skew met) | runs/023, runs/025, runs/026 |
 | cells, synthesized (sign-off's count) | about 128,000 | 136,666 (4 x 23,525 + 42,566) | runs/028, b752fe1 |
 | scan chains | 16, lengths within 2% | 16 chains of 1,367 or 1,368 (0.07%), TAP registers outside the chains | runs/028, b752fe1 |
-| mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/028, b752fe1 |
+| mutants, main testbench alone | 26 of 30 and 14 of 20 | dgm_top 29 of 30 and 20 of 20 | runs/028, b752fe1; runs/029, d841a50 |
 | mutants, dgm_part, with the pin-level bench | every one caught | 30 of 30 and 20 of 20 (the top-level testbench alone, which binds at a release: 30 of 30 and 16 of 20) | runs/028, b752fe1 |
-| CI, clean clone | about 30 min | 12 min 29 s, beside a make signoff run (1925082: 13 min 23 s) | 239a959 |
+| CI, clean clone | about 30 min | about 17 min, beside a make signoff run (239a959: 12 min 29 s) | runs/029, d841a50 |
 
 ## Building and testing
 
